@@ -1,0 +1,157 @@
+Antthrush-DPRX interface
+========================
+
+This document gives what can be seen at the ports and registers of ``dprx``, fully
+enough to verify the block from it. The link format and the units are in
+``plan.rst``.
+
+Ports
+-----
+
+P is ``NUM_PIPES``. Every port is on the north edge.
+
+===============================  =====  ========  ============================================
+port                             dir    clock     function
+===============================  =====  ========  ============================================
+``clk_core``                     in               core clock, 1.125 GHz
+``clk_axi``                      in               register clock, ``clk_core`` / 2
+``clk_pix``                      in               pixel clock, up to 600 MHz
+``rst_core_n``                   in     async     core reset, active low
+``rst_axi_n``                    in     async     register reset, active low
+``rst_pix_n``                    in     async     pixel reset, active low
+``lane_data[131:0]``             in     clk_core  lane L word in bits 33L+32 to 33L
+``lane_valid[3:0]``              in     clk_core  lane L word valid
+``pix_data[144P-1:0]``           out    clk_pix   pipe p in bits 144p+143 to 144p
+``pix_valid[P-1:0]``             out    clk_pix   four pixels of pipe p this clock
+``pix_sof[P-1:0]``               out    clk_pix   first four pixels of a frame
+``pix_eol[P-1:0]``               out    clk_pix   last four pixels of a line
+``axi_awaddr[11:0]``             in     clk_axi   write address
+``axi_awvalid``, ``axi_awready``  in/out clk_axi
+``axi_wdata[31:0]``              in     clk_axi
+``axi_wstrb[3:0]``               in     clk_axi   byte enables
+``axi_wvalid``, ``axi_wready``   in/out clk_axi
+``axi_bresp[1:0]``               out    clk_axi   always OKAY (``2'b00``)
+``axi_bvalid``, ``axi_bready``   out/in clk_axi
+``axi_araddr[11:0]``             in     clk_axi   read address
+``axi_arvalid``, ``axi_arready``  in/out clk_axi
+``axi_rdata[31:0]``              out    clk_axi
+``axi_rresp[1:0]``               out    clk_axi   always OKAY
+``axi_rvalid``, ``axi_rready``   out/in clk_axi
+``irq``                          out    clk_axi   interrupt, active high, level
+``scan_en``                      in               scan shift enable
+``test_mode``                    in               test mode
+``scan_in[7:0]``                 in     scan      chain inputs
+``scan_out[7:0]``                out    scan      chain outputs
+===============================  =====  ========  ============================================
+
+Pixel port
+~~~~~~~~~~
+
+Within a pipe's 144 bits, pixel k (k = 0 to 3, k = 0 first on the line) is bits
+36k+35 to 36k, and component c (0 R, 1 G, 2 B) of it is bits 36k+12c+11 to 36k+12c.
+A component of b bits is left-aligned in its 12-bit field and the low 12-b bits are
+zero. While ``pix_valid`` is low, the pipe's ``pix_data``, ``pix_sof`` and ``pix_eol``
+are zero. There is no back-pressure: the scaler takes every clock in which
+``pix_valid`` is high.
+
+The scaler must run ``clk_pix`` at no less than 9/32 of the pixel rate at 12 bits per
+component, and 1/4 of it otherwise (plus the line padding), since a pipe reads at most
+one 128-bit entry per pixel clock. At 600 MHz every stream that the link can carry is
+drained.
+
+Pin order
+~~~~~~~~~
+
+Every pin is on the north edge. From west to east:
+
+1. ``lane_data`` and ``lane_valid`` of lane 0, then lanes 1, 2 and 3 (the PHY's lane
+   order), each lane's word bits in ascending order followed by its valid;
+2. ``clk_core``, ``clk_axi``, ``clk_pix``, ``rst_core_n``, ``rst_axi_n``,
+   ``rst_pix_n``, ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out``;
+3. the AXI port and ``irq``;
+4. the pixel ports of pipe 0, then pipes 1 to P-1 (the scaler's port order), each
+   pipe's ``pix_data`` in ascending bit order followed by ``pix_valid``, ``pix_sof``
+   and ``pix_eol``.
+
+AXI4-Lite port
+--------------
+
+The slave takes one write and one read at a time. ``axi_awready`` and ``axi_wready``
+rise together, once both the address and the data are valid and no write response is
+waiting. The write takes effect in the cycle in which it is accepted, and
+``axi_bvalid`` rises in the next cycle. ``axi_arready`` rises when no read response is
+waiting, and ``axi_rvalid`` with the data follows one cycle after acceptance. Address
+bits 1:0 are ignored. Reads of unmapped addresses return zero, writes to them and to
+read-only registers are ignored, and every response is OKAY. ``axi_wstrb`` selects the
+bytes written of a read-write register. A write-one-to-clear bit is cleared by a 1 in
+an enabled byte.
+
+During ``rst_axi_n`` the three ready outputs and both valid outputs are low. The port
+counts as in reset from the fall of ``rst_axi_n`` (the ready outputs fall without a
+clock edge) until the first rising edge of ``clk_axi`` after its synchroniser has
+released; an access may be presented in the cycle that follows.
+
+An access to a core-domain register (marked *core* below) waits, with its ready or
+valid output low, while the core is in reset, and completes once it is out.
+
+Registers
+---------
+
+=======  =================  ======  ====  =====================================================
+offset   name               access  dom.  fields
+=======  =================  ======  ====  =====================================================
+0x000    ``ID``             RO      axi   [7:0] P, [15:8] version (1), [31:16] ``16'hD921``
+0x004    ``LINK_STATUS``    RO      core  [3:0] lane L locked, [4] lanes aligned
+0x008    ``IRQ_STATUS``     W1C     axi   [0] deskew overflow, [1] alignment lost,
+                                          [2] uncorrectable codeword, [3] ACT taken,
+                                          [7:4] overflow of pipe 0 to 3
+0x00C    ``IRQ_ENABLE``     RW      axi   same bits; ``irq`` = OR of status AND enable
+0x010    ``FEC_CORRECTED``  RO/WC   core  [15:0] corrected codewords, saturating
+0x014    ``FEC_FAILED``     RO/WC   core  [15:0] uncorrectable codewords, saturating
+0x100    ``PIPE_CTRL``      RW      axi   [0] enable, [2:1] bits per component (0: 6,
+         + 0x10 p                         1: 8, 2: 10, 3: 12)
+0x104    ``PIPE_SIZE``      RW      axi   [12:0] width W in pixels (multiple of 4, 4 to
+         + 0x10 p                         8,188), [28:16] height H in lines (1 to 8,191)
+0x108    ``PIPE_STATUS``    RO      core  [0] running (enabled, out of flush), [1] has
+         + 0x10 p                         slots in the active table, [31:16] frame starts
+                                          written into the FIFO, wrapping
+0x200    ``VC_SHADOW``      RW      axi   slots 8k to 8k+7: bits 4j+2 to 4j hold slot
+         + 4 k                            8k+j as {enable, stream[1:0]}, bit 4j+3 reads 0;
+                                          slot 0's field reads 0
+0x220    ``VC_ACTIVE``      RO      axi   the active table, same layout
+         + 4 k
+=======  =================  ======  ====  =====================================================
+
+p runs from 0 to P-1 and k from 0 to 7. Pipe registers of p at or above P read zero.
+RO/WC counters are read-only, and any write to them clears them. The register reset
+values are zero, but ``ID``.
+
+``IRQ_STATUS`` bits are set by one-cycle core events that are held until the
+``clk_axi`` side has taken them, so no event is lost. ``PIPE_SIZE`` and the
+bits-per-component field may be changed only while the pipe is disabled. A change
+while enabled has no defined result until the next disable.
+
+Where requests meet
+-------------------
+
+=====================================================  =================================================
+case                                                   outcome
+=====================================================  =================================================
+a write and a read of one register accepted in the     the read returns the value from before the write
+same ``clk_axi`` cycle
+a ``VC_SHADOW`` write in the cycle in which an ACT      the active table takes the old shadow value; the
+copies the shadow table                                new value waits for the next ACT
+an ACT while the previous ACT is still held             the two are one copy
+an ``IRQ_STATUS`` clear in the cycle in which an event  the bit stays set
+sets the bit
+a counter write in the cycle in which it counts         the counter reads 1 afterwards: the clear acts
+                                                       first and the event is counted
+an ACT in the MTP in which a stream loses all its       the pipe is not flushed; the slots of that MTP
+slots                                                  are delivered and the FIFO drains
+a disable of a pipe in mid-frame                        the pipe is flushed at once; the frame is cut
+                                                       and ``pix_valid`` falls within a few pixel clocks
+a frame start on a slot while the residue holds bytes   the residue is dropped; the frame starts on a new
+                                                       entry
+an entry with the frame-start bit while a line is       the line and frame are abandoned without
+being output                                           ``pix_eol``; the new frame starts with ``pix_sof``
+=====================================================  =================================================

@@ -1,0 +1,410 @@
+Antthrush-DPRX specification
+============================
+
+Antthrush-DPRX is the four-lane DisplayPort 2.1 128b/132b sink link receiver of the
+monitor SoC. It takes four lanes of 33-bit PHY words on the core clock, finds the
+132-bit blocks, descrambles them, aligns the lanes, corrects the data with the
+RS(198,194) FEC, splits the MTP time slots into streams and hands each stream to the
+scaler as four pixels per pixel clock. It is one flat block (level and top module
+``dprx``) on ASAP7 at 1.125 GHz, with every pin on the north edge.
+
+The parameter ``NUM_PIPES`` (written P below) sets the number of stream pipes, and so
+the number of concurrent streams. It may be 2 to 4. Its RTL default is chosen from the
+cell count of the first full synthesis (see ``runs/``).
+
+This document is the reference for the RTL, the reference model (``model/``) and the
+testbench. Port, register and conflict rules are in ``interface.rst``, the long buses
+in ``bus_plan.rst`` and the review findings in ``design_review.rst``.
+
+Link format
+-----------
+
+The field codes in this section are this receiver's own definition. They follow the
+structure of the DisplayPort 2.1 128b/132b link layer (VESA DisplayPort Standard 2.1,
+the 128b/132b channel coding and FEC sections), but nothing here claims bit-exactness
+with that text.
+
+Lane bit stream
+~~~~~~~~~~~~~~~
+
+Each lane L delivers a 33-bit word on ``lane_data[33L+32:33L]`` in every core cycle in
+which ``lane_valid[L]`` is 1. Bit 0 of a word is the earliest bit on the wire. The
+lane's bit stream is the concatenation of its valid words in order.
+
+Blocks
+~~~~~~
+
+A block is 132 consecutive bits of a lane's bit stream. Its first four bits are the
+sync header h0 to h3 (h0 first) and the other 128 bits are the payload p0 to p127 (p0
+first). Blocks follow one another with no gap, but a block may start at any bit of a
+word. Writing the header as the value {h3,h2,h1,h0}:
+
+============  ==========  ==========================================
+block type    header      payload
+============  ==========  ==========================================
+data          ``4'b0101`` scrambled
+control       ``4'b1010`` not scrambled, not read by the receiver
+============  ==========  ==========================================
+
+The two codes differ in all four bits. A header at Hamming distance 1 from a code is
+decoded as that code and counted as a bad header. A header at distance 2 from both is
+invalid.
+
+Every control block is an LL-CP (link-layer control packet). Transmitters send
+``32'hC3C3_C3C3`` in each of its four symbols. The receiver ignores the payload of a
+control block.
+
+Symbols and beats
+~~~~~~~~~~~~~~~~~
+
+Symbol k (k = 0 to 3) of a block is payload bits p(32k) to p(32k+31), with p(32k) as
+bit 0. After deskew a beat is symbol k of every lane at the same position of the
+link, 128 bits: lane 0's symbol in bits 31:0, lane 1's in 63:32, lane 2's in 95:64 and
+lane 3's in 127:96. Byte n of a beat is bits 8n+7 to 8n. One beat carries one MTP time
+slot.
+
+Scrambler
+~~~~~~~~~
+
+Each lane has a 23-bit LFSR s with the polynomial x^23 + x^21 + x^16 + x^8 + x^5 +
+x^2 + 1. For each payload bit of a data block, in order, the descrambled bit is the
+received bit XOR s[22], and then s is shifted left by one with the new bit 0 equal to
+s[22] ^ s[20] ^ s[15] ^ s[7] ^ s[4] ^ s[1]. Control blocks do not advance s. Each
+LL-CP loads s with its lane's seed, so the first data block after an LL-CP is
+descrambled from the seed.
+
+=====  =============
+lane   seed
+=====  =============
+0      ``23'h1DBFBC``
+1      ``23'h0607BB``
+2      ``23'h1EC760``
+3      ``23'h18C0DB``
+=====  =============
+
+Link-layer frame
+~~~~~~~~~~~~~~~~
+
+A link-layer frame starts with one LL-CP block on every lane, at the same position of
+all lanes, so the LL-CP gives four control beats. Data blocks follow. The data beats
+after an LL-CP form FEC frames of 31 beats, and the FEC frames' data beats form MTPs of
+64 beats. A transmitter sends 2,048 FEC frames (960 MTPs) before the next LL-CP. The
+receiver does not count them: every LL-CP restarts the FEC frame and MTP counts, and an
+FEC frame cut short by an LL-CP is dropped.
+
+FEC frame
+~~~~~~~~~
+
+An FEC frame is 31 beats, 3,968 bits, numbered in beat order (bit 128b+i is bit i of
+beat b). Beats 0 to 29 are data. Beat 30 is the parity beat:
+
+==========  ==========================================================
+bits        content
+==========  ==========================================================
+39:0        frame tag, bits 10:0 the frame index after the LL-CP (0 to
+            2,047), the rest zero; the receiver does not read it
+119:40      80 parity bits
+127:120     reserved, outside the codewords, not read
+==========  ==========================================================
+
+The first 3,960 bits form 396 symbols of 10 bits over GF(2^10) with the primitive
+polynomial x^10 + x^3 + 1 (alpha = x). Symbol s is frame bits 10s+9 to 10s, with bit
+10s as its least significant bit. Even symbols form codeword A and odd symbols
+codeword B. Symbol s is symbol i = s/2 (rounded down) of its codeword. In each
+codeword, symbols 0 to 191 are data, 192 and 193 hold the frame tag and 194 to 197 are
+parity.
+
+Each codeword is RS(198,194): symbol i is the coefficient of x^(197-i), and the code's
+generator is (x + 1)(x + alpha)(x + alpha^2)(x + alpha^3). The transmitter computes the
+parity as the remainder of the 194 message symbols times x^4, divided by the generator.
+
+The decoder computes the syndromes S_j = c(alpha^j) for j = 0 to 3 and decides as
+follows. The reference model implements exactly these rules, so the RTL and the model
+agree also on codewords with three or more errors.
+
+1. All four syndromes zero: no error.
+2. D = S0 S2 + S1^2 is zero: a single error is accepted when S0, S1 are non-zero,
+   S2 = S1 X and S3 = S2 X with X = S1 / S0, and X is a valid locator. The error value
+   is S0.
+3. D is non-zero: L1 = (S0 S3 + S1 S2) / D and L2 = (S1 S3 + S2^2) / D. The locators
+   are the roots of X^2 + L1 X + L2. With L1 zero the codeword is uncorrectable.
+   Otherwise X = L1 z, where z^2 + z = L2 / L1^2. When that equation has no solution,
+   or either root is not a valid locator, the codeword is uncorrectable. The error
+   values are Y1 = (S1 + S0 X2) / L1 and Y2 = S0 + Y1.
+4. Every other case is uncorrectable.
+
+A valid locator is alpha^(197-i) for a symbol position i from 0 to 197. An
+uncorrectable codeword is passed on unchanged and counted. A corrected codeword
+counts once, whether it had one or two errors, and whether they fell on data, tag or
+parity symbols. Only data symbols are passed on.
+
+MTP
+~~~
+
+An MTP is 64 consecutive data beats, slot 0 to 63. The first data beat after an LL-CP
+is slot 0 of an MTP. Slot 0 is the MTP header:
+
+==============  =======================================================
+header bits     content
+==============  =======================================================
+16s+9:16s       valid byte count of stream s in this MTP (s = 0 to 3)
+16s+10          frame start of stream s
+16s+15:16s+11   reserved, zero
+64              ACT, switch the VC payload table
+127:65          reserved, zero
+==============  =======================================================
+
+Slots 1 to 63 carry the streams that the active VC payload table assigns. A stream's
+slots in one MTP, in slot order, carry its bytes in byte order. Only the first
+``count`` bytes of them are valid, where ``count`` is the stream's valid byte count,
+and the rest is padding. The valid byte count is the fractional allocation: a stream
+with six slots and a count of 90 has 16 valid bytes in each of its first five slots
+and 10 in the sixth. A count larger than 16 times the stream's slot count is taken as
+that maximum.
+
+The frame-start flag says that the first valid byte of the stream in this MTP is the
+first byte of a video frame. Frames start at an MTP boundary of their stream.
+
+ACT in the header of MTP n makes the shadow VC payload table active, and the new table
+steers slots from MTP n+1 on. MTP n itself, header to slot 63, is steered by the table
+that was active when it began.
+
+Video in a stream
+~~~~~~~~~~~~~~~~~
+
+A stream carries lines of W pixels (W a multiple of 4) at b bits per component
+(6, 8, 10 or 12) and three components per pixel, in the order R, G, B. A line is a bit
+string in which component c of pixel k occupies b bits from bit (3k + c) b, least
+significant bit first, and bit n of the string is bit n mod 8 of byte n / 8. Each line
+starts on a 16-byte boundary of the stream's byte sequence: the line is padded with
+zero bits to a multiple of 128 bits. A frame is H lines.
+
+For example, at W = 64 and b = 10 a line is 1,920 bits, exactly 15 entries of
+16 bytes. At W = 60 and b = 8 it is 1,440 bits, padded to 1,536 (12 entries).
+
+Units and pipeline
+------------------
+
+All units but the register unit and the pixel half of each pipe run on ``clk_core``.
+
+Lane front end
+~~~~~~~~~~~~~~
+
+One copy per lane. The input register takes ``lane_data`` and ``lane_valid``. A word
+window of five words and a word phase counter feed a 132-bit gearbox, a six-stage log
+shifter that picks the block at the current bit offset. The offset has 132 values.
+
+The lock machine starts in hunt. In hunt, a block whose header is not exactly one of
+the two codes slips the offset by one bit and clears the good count; 16 blocks in a
+row with exact headers lock the lane. In lock, a header that is not exact is a bad
+header, and 4 bad headers in a row return the lane to hunt. While locked, the block
+type follows the nearest code, and an invalid header is taken as data. Blocks leave
+the front end only while it is locked.
+
+The descrambler is a 128-bit parallel form of the scrambler. The front end then passes
+the block's four symbols, one per cycle, to the deskew with two flags: block start (on
+symbol 0) and control. It keeps up with one valid word in every cycle.
+
+Deskew
+~~~~~~
+
+Each lane has a FIFO of 512 entries of 34 bits (symbol, block start, control) held in
+two single-port ``fakeram7_256x34`` macros, even entries in one and odd entries in the
+other. A lane writes one entry and the deskew reads one entry per cycle at most. A
+write that meets a read in the same macro is held in a one-entry holding register for
+one cycle and written next cycle into the macro that the read has left. That makes
+every lane run at odd macro fill, and each macro takes one access per cycle. A read of
+the held entry is served from the holding register.
+
+Alignment:
+
+1. Out of alignment, each lane drops entries until it writes the first symbol of an
+   LL-CP, and keeps every entry from there on.
+2. Reading starts in the cycle after the one in which every lane holds at least one
+   entry. From then on all lanes are read together, in every cycle in which every lane
+   holds at least one entry. Each read gives one beat.
+3. While aligned, a beat whose lanes disagree on the block-start or control flags
+   loses alignment: the FIFOs are emptied and step 1 begins again. So does a lane
+   that leaves lock.
+4. The fill of a lane is the number of entries written, the holding register
+   included, less the number read. A write at a fill of 511 is an overflow. It drops
+   the entry, empties the FIFOs and begins step 1 again.
+
+At full valid duty with equal bit offsets, a lane that is S symbols ahead of the
+latest reaches a fill of S + 1, so skews up to 510 symbols are absorbed and a skew of
+511 overflows. The output register holds the beat with its control and block-start
+flags.
+
+FEC decoder
+~~~~~~~~~~~
+
+The decoder counts beats from each LL-CP, drops the four control beats and takes
+frames of 31 beats. For each frame it accumulates the syndromes of both codewords
+with XOR trees (the symbol phase repeats every five beats), closes them on the parity
+beat, and solves the error locators and values in closed form in a pipeline of
+six cycles. The 30 data beats are written into two ``fakeregfile_64x64`` macros (low
+and high 64 bits of the beat), which hold two frames. Once a frame is solved, its data
+beats are read back one per cycle, and the correction mask (the error values at the
+symbol positions that the locators give) is XORed into them. One frame is read while
+the next one is written. The decoder marks the first data beat after each LL-CP,
+which the framer takes as slot 0. It reports corrected and uncorrectable codewords as
+core-domain events.
+
+MTP framer
+~~~~~~~~~~
+
+The framer counts slots from the first data beat after each LL-CP. At slot 0 it
+decodes the header and takes a snapshot of the active VC payload table (64 entries of
+an enable bit and a 2-bit stream number; slot 0's entry is not used). ACT in a header
+is sent to the register unit as a request that stays high until the register unit's
+``clk_axi`` side has taken it. For each slot from 1 to 63 whose snapshot entry is
+enabled and names a stream below P, the framer sends the beat to that pipe with its
+valid byte count (16 or less, from the stream's count remaining in this MTP) and the
+frame-start flag on the stream's first slot of the MTP. A station register sits on
+the bus to the pipes.
+
+Stream pipe
+~~~~~~~~~~~
+
+Each pipe has a write half on ``clk_core`` and a read half on ``clk_pix``.
+
+The repacker keeps a residue of up to 15 bytes in a register. A slot's valid bytes are
+rotated to follow the residue, and each cycle writes one FIFO entry at most. When the
+residue and the slot fill an entry, that entry is written and the write pointer
+advances. When bytes remain in the residue and no slot follows in the next cycle, the
+residue is written as a partial entry at the write pointer, which does not advance.
+The entry is written again once it fills. A partial write needs a free entry, as a
+complete one does.
+
+On a slot with the frame-start flag, the repacker drops its residue and starts a new
+entry, and that entry carries the frame-start bit. The frame-start bits (one per FIFO
+entry) are held in flip-flops beside the macros and addressed by the FIFO pointers.
+
+The FIFO is 128 entries of 128 bits in two ``fakeregfile_128x64`` two-clock macros,
+with Gray-coded pointers crossing through two-flop synchronisers.
+
+Overflow: a write, complete or partial, when all 128 entries hold unread data is an
+overflow. The write is dropped, a sticky overflow status bit is set, the pipe is
+flushed, and after the flush the write side drops data until the next frame start.
+
+The unpacker reads entries at up to one per pixel clock and outputs four pixels in a
+clock when it has their bits. An entry with the frame-start bit starts a frame at line
+0 and abandons any unfinished line or frame. Entries before the first frame start, and
+after the last line of a frame until the next frame start, are read and dropped. The
+padding at the end of each line is dropped. ``pix_sof`` marks the first four pixels
+of a frame, and ``pix_eol`` the last four of each line. At 12 bits per component four
+pixels need 144 bits, more than one entry, so ``pix_valid`` is then high on at most 8
+clocks in 9.
+
+Register unit
+~~~~~~~~~~~~~
+
+The register unit runs on ``clk_axi``. It holds the AXI4-Lite slave, the pipe
+configuration, the interrupt registers and both VC payload tables, and reads the
+core-domain status and counters over the synchronous path. It takes the framer's ACT
+request and copies the shadow table into the active table in one ``clk_axi`` cycle.
+
+Pipeline and latency
+--------------------
+
+The cap is 56 core cycles from a lane word at the pins to its payload being written
+into a stream FIFO, at full valid duty and minimum deskew fill. The worst word is the
+first of an FEC frame, which waits for the whole frame to arrive.
+
+==================================================  ======
+step                                                cycles
+==================================================  ======
+input register                                      1
+block assembly (a block that starts inside a word
+spans five words)                                   4
+header check and descramble                         1
+deskew write, read at minimum fill, output register 3
+station, deskew to FEC                              1
+FEC frame fill (30 more beats)                      30
+syndrome close, locators and error values           6
+FEC buffer read and correction                      2
+framer lookup and steering                          1
+station, framer to pipes                            1
+repacker and FIFO write (residue bytes wait one
+cycle)                                              3
+total                                               53
+spare                                               3
+==================================================  ======
+
+The latency run (``make latency``) measures the real figure at the FIFO write ports.
+For every slot steered to a pipe it takes the cycle of the first FIFO write that holds
+any of the slot's valid bytes, less the cycle at which the earliest lane word holding
+any bit of that slot was at the pins, and reports the worst. To let it do so, each pipe
+instance ``g_pipe[p].u_pipe`` has the signals ``fifo_write`` (an entry is written this
+cycle) and ``fifo_write_fill`` (the entry's valid bytes after this write, 1 to 16,
+where 16 is a complete entry).
+
+Clocks, resets and modes
+------------------------
+
+========  ==============  ===========================================================
+clock     frequency       notes
+========  ==============  ===========================================================
+clk_core  1.125 GHz       lanes, deskew, FEC, framer, pipe write halves
+clk_axi   562.5 MHz       divided by two from ``clk_core`` outside the block, rising
+                          edges aligned at the ports; declared as a generated clock
+clk_pix   up to 600 MHz   from the scaler, asynchronous to both
+========  ==============  ===========================================================
+
+Paths between ``clk_core`` and ``clk_axi`` are synchronous and timed. A core-domain
+signal that ``clk_axi`` logic must see is held for at least two core cycles, or kept
+until the ``clk_axi`` side has taken it. The ``clk_pix`` crossings are the FIFO Gray
+pointers (two-flop synchronisers), the pipe enable (synchronised; the pipe
+configuration is held while the pipe is disabled and qualified by the synchronised
+enable), the flush handshake and the status bits back.
+
+Each reset is active low, asserted asynchronously and released synchronously by a
+synchroniser in its own domain. Every other register has a synchronous reset from that
+synchroniser, because no ASAP7 scan flip-flop has an asynchronous reset. A reset of one
+domain alone does the following:
+
+==============  ==============================================================
+reset           effect
+==============  ==============================================================
+rst_core_n      Lanes, deskew, FEC and framer return to their reset state, and
+                both halves of every stream FIFO are flushed. ``pix_valid`` stays
+                low until a new frame starts after the reset. The VC tables and
+                the configuration are kept, so streams resume at their next frame
+                start. Lane words are dropped during the reset. AXI accesses to
+                core-domain registers wait until the core is out of reset.
+rst_pix_n       Both halves of every stream FIFO are flushed and the pixel
+                outputs are low. Stream data is dropped until the pixel side is
+                out of reset and the next frame starts.
+rst_axi_n       The registers and both VC tables return to their reset values,
+                which disables every pipe (a flush). The AXI port accepts
+                nothing during the reset.
+==============  ==============================================================
+
+A stream FIFO is reset as a pair, because clearing one Gray pointer alone shows stale
+entries to the other side. A reset or flush on either side asserts both sides through
+synchronisers, neither side leaves it until both have entered it, and the write side
+then waits for a frame start. A pipe is flushed in the same way when it is disabled or
+when it overflows. A pipe that loses its slots at an ACT is not flushed: the slots
+already steered reach the FIFO and the pixel side drains it, so the last frame is
+output in full.
+
+Each pipe has a clock gate on each half. A gate is open while any reset or flush is
+active, while the pipe is enabled and has slots in the active table, and until the
+pipe is drained (FIFO empty, residue empty, output register clear). So a disabled pipe
+is gated only after its flush has cleared the output register and emptied its FIFO.
+
+==========  ===========  ===========  ==========================================
+mode        ``scan_en``  ``test_mode``  clocks
+==========  ===========  ===========  ==========================================
+``func``    0            0            as above
+``shift``   1            1            every clock port carries the 100 MHz scan
+                                      clock, every clock gate is open
+==========  ===========  ===========  ==========================================
+
+Full scan: every flip-flop but the reset synchronisers' is a scan flip-flop. There are
+eight chains, ``scan_in[7:0]`` to ``scan_out[7:0]``, and no chain mixes clock domains:
+chains 0 to 4 hold ``clk_core`` flip-flops, chain 5 ``clk_axi`` and chains 6 and 7
+``clk_pix``. Scan flip-flops are swapped in by script after the floorplan (ASAP7's
+SDFH has only QN, so chains invert) and stitched by placement after global placement.
+In the RTL, ``scan_out`` is tied low. In ``test_mode`` the reset synchronisers pass
+their reset input straight through, so the tester controls every reset.
