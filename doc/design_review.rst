@@ -1,0 +1,154 @@
+Design review findings
+======================
+
+The plan was reviewed before design work began, by reviewers who had only the
+requirements and the plan. Each finding below has the failing case, its severity, the
+fix that the specification now carries, and the test or run that covers it. A second
+set of cases (S1 to S5) came from a later reading of the plan and the requirements, and
+was handled in the same way. Test names are the testbench runs listed in
+``verification.rst``. A cell that says *open* has no covering run yet.
+
+Findings on the plan
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A lane one symbol ahead of another runs at even fill, so its write and read hit
+       the same single-port deskew macro in every cycle and a symbol is lost.
+     - high
+     - One-entry write holding register per lane. A colliding write waits one cycle
+       and goes into the idle macro, so every lane runs at odd fill.
+     - ``skew`` (skews 0 to 3 symbols at full duty), ``skew_limit`` (510 absorbed,
+       511 overflows), RTL assertion of one access per macro and cycle
+   * - R2
+     - One stream on slots 1 to 63 with 12 bytes in its last slot needs two FIFO
+       writes per slot at a non-zero residue, so the backlog grows and the latency
+       cap breaks.
+     - high
+     - The residue stays in a register. Each cycle writes only the entry that a slot
+       completes, or the partial residue when no slot follows.
+     - ``bpc`` (one stream on all 63 slots), ``workload``, ``make latency``
+   * - R3
+     - At 12 bits per component four pixels are 144 bits, but a FIFO read gives 128,
+       so a full-rate 12-bit stream overflows below 577 MHz.
+     - high
+     - The port stays four pixels wide. ``pix_valid`` is high on at most 8 clocks in
+       9 at 12 bits, and ``clk_pix`` must be at least 9/32 of the pixel rate.
+     - ``bpc`` (full-rate 12-bit stream at 600 MHz)
+   * - R4
+     - After an overflow drops an entry in mid-line, ``pix_sof`` and ``pix_eol``
+       fall on wrong pixels in every later frame.
+     - high
+     - A frame-start bit per FIFO entry. After an overflow the write side drops data
+       until the next frame start and sets a status bit.
+     - ``overflow`` (first frame after recovery checked pixel by pixel)
+   * - R5
+     - ``rst_core_n`` alone clears only the write pointer, whose Gray code then jumps,
+       and the pixel side reads 219 stale entries.
+     - high
+     - Each FIFO is reset as a pair through a handshake, and the write side restarts
+       at a frame start.
+     - ``resets`` (each reset alone in mid-traffic)
+   * - R6
+     - A pipe gated while ``pix_valid`` is high hands the scaler a pixel on every
+       clock, and a gated pipe never sees its synchronous reset.
+     - high
+     - Gates are open during any reset or flush. A disabled pipe is gated only after
+       its output register is clear and its FIFO is empty.
+     - ``disable``, four-state reset simulation
+   * - R7
+     - A core reset alone emptied the active VC table while the source sent no ACT,
+       so every stream stopped.
+     - high
+     - Both tables live in the register unit and are cleared only by ``rst_axi_n``.
+       Accesses to core-domain registers wait while the core is in reset.
+     - ``resets`` (core reset alone, streams resume, AXI access right after)
+   * - R8
+     - Block assembly, the residue and the two-error solver each need more cycles than
+       the plan gave, so the spare is 3 cycles, not 7.
+     - medium
+     - Budget 4, 3 and 6 cycles and allow no station beyond the two counted.
+     - ``make latency`` on the RTL and each netlist
+   * - R9
+     - The SRAM views already give about 6.7 mW for an FEC macro, and sign-off adds
+       4 mW on top.
+     - medium
+     - The power plan states the conservative accounting and sizes the macro grid and
+       via stacks for about 11 mW a macro.
+     - sign-off ``ir`` check and the drop map in the run record (*open* until routing)
+   * - R10
+     - The unit estimates add up to 58,700 cells at four pipes, not 49,000.
+     - medium
+     - The plan gives both sums, and ``NUM_PIPES`` is set from the first synthesis.
+     - cell count of the first synthesis in ``runs/``
+   * - R11
+     - The AXI ready outputs can be high at the first edge after ``rst_axi_n``
+       falls, because the synchroniser takes two cycles.
+     - low
+     - The ready and valid outputs are gated by the asynchronously asserted reset,
+       so they fall with ``rst_axi_n``. ``interface.rst`` defines when the port counts
+       as in reset.
+     - ``resets`` (ready checked during the reset), ``dprx_regs`` unit bench
+   * - R12
+     - Counters on ``clk_axi`` can miss one-cycle core events because of the 2:1 ratio.
+     - low
+     - Counters live in the core domain, and events for ``clk_axi`` are held until
+       taken.
+     - ``fec`` (counter values), ``dprx_regs`` unit bench
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - An uncorrectable codeword corrupts a stream's valid byte count, and the
+       residue then misaligns every later frame.
+     - high
+     - At every frame start the repacker drops its residue and starts a new entry, and
+       the unpacker abandons any unfinished line.
+     - ``header_error``
+   * - S2
+     - The active table switches on ``clk_axi`` edges, so the first slots after ACT go
+       to the old or the new owner depending on clock phase.
+     - high
+     - ACT takes effect from the MTP after the one that carries it. The framer holds
+       the request until ``clk_axi`` has taken it and steers each MTP by a snapshot
+       taken at its header.
+     - ``act`` (slot 1 changes owner)
+   * - S3
+     - A partial residue write into a full FIFO overwrites the oldest unread entry,
+       with no overflow reported.
+     - high
+     - A partial write needs a free entry. Otherwise it is an overflow.
+     - ``overflow``, stream pipe unit bench (partial write into a full FIFO)
+   * - S4
+     - ``clk_axi`` arrives on its own port. Skew between the two clock ports is not
+       allowed for, so hold between the domains can fail in the SoC.
+     - medium
+     - Integration keeps the skew between ``clk_core`` and ``clk_axi`` at the ports
+       within 20 ps, and the constraints add 20 ps to the uncertainty of paths
+       between the two clocks in both directions.
+     - sign-off timing (``func`` hold and setup between the two clocks)
+   * - S5
+     - Removing a stream's slots flushes its pipe and drops the end of its last
+       complete frame.
+     - medium
+     - A pipe that loses its slots is not flushed. The slots already steered reach the
+       FIFO and the pixel side drains it.
+     - ``act`` (stream losing its slots, last frame output in full)
