@@ -1,0 +1,534 @@
+"""Receiver model: lane front ends, deskew, FEC decoder, framer and stream pipes.
+
+It works from the pin-level stimulus alone. Lanes and deskew are stepped per
+core cycle, so lock, alignment and deskew overflow come out as the hardware
+should see them. From the FEC decoder on, the model keeps order and content
+exactly but only estimates time, and the pipes apply flush windows that the
+case gives instead of modelling the pixel clock.
+"""
+
+from collections import deque
+
+from dprx_fec import CORRECTED, DATA_BEATS, FAILED, FRAME_BEATS, fec_decode
+from dprx_link import (BLOCK_BITS, HEADER_BITS, HEADER_CONTROL, HEADER_DATA, LANES, LANE_SEEDS,
+                       SLOTS, SYMBOL_BITS, SYMBOLS_PER_BLOCK, WORD_BITS, block_payload,
+                       scrambler_block, symbols_of)
+from dprx_video import BPC_CODES, ENTRY_BYTES, line_bytes, unpack_frame
+
+LOCK_BLOCKS = 16
+UNLOCK_BLOCKS = 4
+DESKEW_DEPTH = 512
+FEC_LATENCY = 10
+BPC_OF_CODE = {code: bpc for bpc, code in BPC_CODES.items()}
+
+REG_ID = 0x000
+REG_LINK_STATUS = 0x004
+REG_IRQ_STATUS = 0x008
+REG_IRQ_ENABLE = 0x00C
+REG_FEC_CORRECTED = 0x010
+REG_FEC_FAILED = 0x014
+REG_PIPE_CTRL = 0x100
+REG_PIPE_SIZE = 0x104
+REG_PIPE_STATUS = 0x108
+REG_VC_SHADOW = 0x200
+REG_VC_ACTIVE = 0x220
+
+IRQ_DESKEW_OVERFLOW = 0
+IRQ_ALIGN_LOST = 1
+IRQ_UNCORRECTABLE = 2
+IRQ_ACT = 3
+IRQ_PIPE_OVERFLOW = 4
+
+
+def header_distance(header, code):
+    return bin((header ^ code) & 0xF).count("1")
+
+
+# lane front end
+
+class LaneFrontEnd:
+    """Hunt and lock on one lane's bit stream, then descramble.
+
+    words: list of (cycle, word) of the valid words of one reset period, and
+    bit_base the lane bit position of the first of them since the stimulus
+    started, used as a key.
+    """
+
+    def __init__(self, lane, words, bit_base):
+        self.lane = lane
+        self.words = words
+        self.bit_base = bit_base
+        self.blocks = []
+        self.lock_cycle = None
+        self.unlock_cycles = []
+        self.bad_headers = 0
+
+    def bits(self, position, count):
+        first = position // WORD_BITS
+        last = (position + count - 1) // WORD_BITS
+        value = 0
+        for n, index in enumerate(range(first, last + 1)):
+            value |= self.words[index][1] << (WORD_BITS * n)
+        return (value >> (position - first * WORD_BITS)) & ((1 << count) - 1)
+
+    def run(self):
+        total = WORD_BITS * len(self.words)
+        position = 0
+        locked = False
+        good = 0
+        bad = 0
+        state = 0
+        while position + BLOCK_BITS <= total:
+            block = self.bits(position, BLOCK_BITS)
+            header = block & 0xF
+            exact = header in (HEADER_DATA, HEADER_CONTROL)
+            cycle = self.words[(position + BLOCK_BITS - 1) // WORD_BITS][0]
+            if not locked:
+                if not exact:
+                    good = 0
+                    position += BLOCK_BITS + 1
+                    continue
+                good += 1
+                if good == LOCK_BLOCKS:
+                    locked = True
+                    bad = 0
+                    self.lock_cycle = cycle
+                position += BLOCK_BITS
+                continue
+            if exact:
+                bad = 0
+            else:
+                bad += 1
+                self.bad_headers += 1
+                if bad == UNLOCK_BLOCKS:
+                    locked = False
+                    good = 0
+                    self.unlock_cycles.append(cycle)
+                    position += BLOCK_BITS
+                    continue
+            control = header_distance(header, HEADER_CONTROL) < header_distance(header, HEADER_DATA)
+            payload = block_payload(block)
+            if control:
+                state = LANE_SEEDS[self.lane]
+            else:
+                key, state = scrambler_block(state)
+                payload ^= key
+            self.blocks.append(dict(cycle=cycle, position=self.bit_base + position,
+                                    control=control, payload=payload))
+            position += BLOCK_BITS
+
+
+# deskew
+
+class Deskew:
+    """Per-cycle model of the four lane FIFOs and the alignment rules."""
+
+    def __init__(self):
+        self.beats = []
+        self.overflow_cycles = []
+        self.align_lost_cycles = []
+
+    def run(self, arrivals, cycles, resets, unlocks):
+        """arrivals[lane]: dict cycle -> (symbol, block_start, control, key)."""
+        fifos = [deque() for _ in range(LANES)]
+        started = [False] * LANES
+        reading = False
+        aligned = False
+        reset_cycles = set()
+        for start, held in resets:
+            reset_cycles.update(range(start, start + held))
+        unlock_at = {}
+        for lane, cycle in unlocks:
+            unlock_at.setdefault(cycle, []).append(lane)
+
+        def clear():
+            for fifo in fifos:
+                fifo.clear()
+            for lane in range(LANES):
+                started[lane] = False
+
+        for t in range(cycles):
+            if t in reset_cycles:
+                clear()
+                reading = False
+                aligned = False
+                continue
+            if t in unlock_at and aligned:
+                self.align_lost_cycles.append(t)
+                clear()
+                reading = False
+                aligned = False
+            if reading:
+                entries = [fifo.popleft() for fifo in fifos]
+                flags = {(entry[1], entry[2]) for entry in entries}
+                if len(flags) != 1:
+                    self.align_lost_cycles.append(t)
+                    clear()
+                    aligned = False
+                else:
+                    aligned = True
+                    beat = 0
+                    for lane, entry in enumerate(entries):
+                        beat |= entry[0] << (SYMBOL_BITS * lane)
+                    symbol, block_start, control, key = entries[0]
+                    self.beats.append(dict(cycle=t, data=beat, control=control,
+                                           block_start=block_start, key=key))
+            overflow = False
+            for lane in range(LANES):
+                entry = arrivals[lane].get(t)
+                if entry is None:
+                    continue
+                if not started[lane]:
+                    if entry[1] and entry[2]:
+                        started[lane] = True
+                    else:
+                        continue
+                if len(fifos[lane]) >= DESKEW_DEPTH - 1:
+                    overflow = True
+                    break
+                fifos[lane].append(entry)
+            if overflow:
+                self.overflow_cycles.append(t)
+                clear()
+                aligned = False
+            reading = all(fifos)
+
+
+# registers
+
+class Registers:
+    """AXI-side state, advanced in time order by the case's writes and resets."""
+
+    def __init__(self, writes, axi_resets, pipes):
+        self.pipes = pipes
+        self.actions = sorted([(t, 0, "write", addr, data) for t, addr, data in writes]
+                              + [(t, 1, "reset", held, 0) for t, held in axi_resets])
+        self.next_action = 0
+        self.time = -1
+        self.reset_state()
+        self.act_log = []
+        self.enable_log = {p: [(-1, False)] for p in range(pipes)}
+        self.reset_log = []
+
+    def reset_state(self):
+        self.shadow = [0] * 8
+        self.active = [0] * 8
+        self.ctrl = [0] * self.pipes
+        self.size = [0] * self.pipes
+        self.irq_enable = 0
+        self.irq_events = set()
+
+    def advance(self, t):
+        while self.next_action < len(self.actions) and self.actions[self.next_action][0] <= t:
+            when, _, kind, first, second = self.actions[self.next_action]
+            self.next_action += 1
+            if kind == "reset":
+                self.reset_state()
+                self.reset_log.append((when, first))
+                for p in range(self.pipes):
+                    self.enable_log[p].append((when, False))
+                continue
+            self.write(when, first, second)
+        self.time = t
+
+    def write(self, when, addr, data):
+        if REG_VC_SHADOW <= addr < REG_VC_SHADOW + 32:
+            k = (addr - REG_VC_SHADOW) // 4
+            value = data & 0x77777777
+            if k == 0:
+                value &= ~0xF
+            self.shadow[k] = value
+        elif REG_PIPE_CTRL <= addr < REG_PIPE_CTRL + 0x10 * self.pipes:
+            p = (addr - REG_PIPE_CTRL) // 0x10
+            offset = (addr - REG_PIPE_CTRL) % 0x10
+            if offset == 0:
+                self.ctrl[p] = data & 0x7
+                self.enable_log[p].append((when, bool(data & 1)))
+            elif offset == 4:
+                self.size[p] = data & 0x1FFF1FFF
+        elif addr == REG_IRQ_ENABLE:
+            self.irq_enable = data & 0xFF
+        elif addr == REG_IRQ_STATUS:
+            self.irq_events = {bit for bit in self.irq_events if not data >> bit & 1}
+
+    def table(self):
+        entries = {}
+        for slot in range(1, SLOTS):
+            field = (self.active[slot // 8] >> (4 * (slot % 8))) & 0x7
+            if field & 4:
+                entries[slot] = field & 3
+        return entries
+
+    def act(self, t):
+        self.advance(t)
+        self.active = list(self.shadow)
+        self.irq_events.add(IRQ_ACT)
+        self.act_log.append(t)
+
+    def pipe_config(self, p):
+        ctrl = self.ctrl[p]
+        return dict(enable=bool(ctrl & 1), bpc=BPC_OF_CODE[(ctrl >> 1) & 3],
+                    width=self.size[p] & 0x1FFF, height=(self.size[p] >> 16) & 0x1FFF)
+
+
+# stream pipe
+
+class Pipe:
+    """Write-side byte stream of one pipe, cut into frames at frame starts."""
+
+    def __init__(self, index):
+        self.index = index
+        self.slots = []
+        self.frames = []
+
+    def run(self, windows):
+        """windows: list of (first, last) core cycles in which the pipe is flushed or held."""
+        current = None
+        waiting = True
+        for slot in self.slots:
+            t = slot["time"]
+            if any(first <= t <= last for first, last in windows):
+                if current is not None:
+                    current["cut"] = True
+                    current = None
+                waiting = True
+                continue
+            if slot["start"]:
+                current = dict(key=slot["key"], data=bytearray(), first=t, last=t, cut=False,
+                               config=slot["config"], arrivals=[])
+                self.frames.append(current)
+                waiting = False
+            if waiting or current is None:
+                continue
+            current["data"] += slot["data"]
+            current["last"] = t
+            current["arrivals"].append((t, len(current["data"])))
+        for frame in self.frames:
+            config = frame["config"]
+            frame["groups"] = unpack_frame(bytes(frame["data"]), config["width"], config["height"],
+                                           config["bpc"])
+            frame["complete"] = len(frame["data"]) >= config["height"] * line_bytes(config["width"],
+                                                                                   config["bpc"])
+
+
+class Receiver:
+    def __init__(self, lines, pipes=4, writes=(), events=(), pix_period_ps=1666):
+        self.lines = lines
+        self.pipes = pipes
+        self.writes = sorted(writes)
+        self.events = list(events)
+        self.pix_period_ps = pix_period_ps
+        self.core_resets = [(t, arg) for t, kind, arg in self.events if kind == "reset_core"]
+        self.axi_resets = [(t, arg) for t, kind, arg in self.events if kind == "reset_axi"]
+        self.fec_corrected = 0
+        self.fec_failed = 0
+        self.codeword_log = []
+        self.irq_core_events = []
+
+    # lanes
+
+    def lane_words(self, lane):
+        words = []
+        position = 0
+        for t, (valid, data) in enumerate(self.lines):
+            if valid >> lane & 1:
+                words.append((t, position, (data >> (WORD_BITS * lane)) & ((1 << WORD_BITS) - 1)))
+                position += WORD_BITS
+        return words
+
+    def run_lanes(self):
+        self.front_ends = []
+        arrivals = [dict() for _ in range(LANES)]
+        unlocks = []
+        boundaries = sorted([0] + [t + held for t, held in self.core_resets])
+        for lane in range(LANES):
+            words = self.lane_words(lane)
+            segments = []
+            for n, start in enumerate(boundaries):
+                stop = len(self.lines)
+                for t, held in self.core_resets:
+                    if t >= start:
+                        stop = min(stop, t)
+                segment = [(t, word) for t, _, word in words if start <= t < stop]
+                base = next((position for t, position, _ in words if start <= t < stop), 0)
+                segments.append((segment, base))
+            lane_fronts = []
+            for segment, base in segments:
+                front = LaneFrontEnd(lane, segment, base)
+                front.run()
+                lane_fronts.append(front)
+                for block in front.blocks:
+                    for k, symbol in enumerate(symbols_of(block["payload"])):
+                        key = block["position"] + HEADER_BITS + SYMBOL_BITS * k
+                        arrivals[lane][block["cycle"] + 1 + k] = (symbol, k == 0, block["control"], key)
+                unlocks.extend((lane, cycle) for cycle in front.unlock_cycles)
+            self.front_ends.append(lane_fronts)
+        self.deskew = Deskew()
+        horizon = len(self.lines) + 8
+        self.deskew.run(arrivals, horizon, self.core_resets, unlocks)
+
+    # FEC and framer
+
+    def run_fec(self):
+        self.data_beats = []
+        frame = []
+        first_pending = False
+        reset_marks = [t for t, _ in self.core_resets]
+        for beat in self.deskew.beats:
+            if beat["control"]:
+                frame = []
+                first_pending = True
+                continue
+            frame.append(beat)
+            if len(frame) < FRAME_BEATS:
+                continue
+            parity_cycle = frame[-1]["cycle"]
+            lost = any(parity_cycle < mark <= parity_cycle + FEC_LATENCY + DATA_BEATS
+                       for mark in reset_marks)
+            data, statuses = fec_decode([b["data"] for b in frame])
+            if not lost:
+                for status in statuses:
+                    self.codeword_log.append((parity_cycle, status))
+                    if status == CORRECTED:
+                        self.fec_corrected += 1
+                    elif status == FAILED:
+                        self.fec_failed += 1
+                        self.irq_core_events.append((parity_cycle, IRQ_UNCORRECTABLE))
+                for j in range(DATA_BEATS):
+                    self.data_beats.append(dict(time=parity_cycle + FEC_LATENCY + j, data=data[j],
+                                                key=frame[j]["key"], first=first_pending and j == 0))
+            first_pending = False
+            frame = []
+
+    def run_framer(self):
+        self.registers = Registers(self.writes, self.axi_resets, self.pipes)
+        self.pipe_units = [Pipe(p) for p in range(self.pipes)]
+        self.headers = []
+        slot = None
+        snapshot = {}
+        remaining = {}
+        first_slot = {}
+        starts = {}
+        reset_marks = sorted(t for t, _ in self.core_resets)
+        for beat in self.data_beats:
+            t = beat["time"]
+            self.registers.advance(t)
+            if any(mark <= t for mark in reset_marks):
+                while reset_marks and reset_marks[0] <= t:
+                    reset_marks.pop(0)
+                    slot = None
+            if beat["first"]:
+                slot = 0
+            if slot is None:
+                continue
+            if slot == 0:
+                header = beat["data"]
+                snapshot = self.registers.table()
+                remaining = {s: (header >> (16 * s)) & 0x3FF for s in range(4)}
+                starts = {s: bool(header >> (16 * s + 10) & 1) for s in range(4)}
+                first_slot = {s: True for s in range(4)}
+                self.headers.append(dict(time=t, key=beat["key"], header=header,
+                                         table=dict(snapshot)))
+                if header >> 64 & 1:
+                    self.registers.act(t + 2)
+            else:
+                stream = snapshot.get(slot)
+                if stream is not None and stream < self.pipes:
+                    count = min(ENTRY_BYTES, remaining[stream])
+                    remaining[stream] -= count
+                    data = beat["data"].to_bytes(16, "little")[:count]
+                    config = self.registers.pipe_config(stream)
+                    self.pipe_units[stream].slots.append(
+                        dict(time=t, key=beat["key"], data=data, count=count,
+                             start=starts[stream] and first_slot[stream], config=config))
+                    first_slot[stream] = False
+            slot = (slot + 1) % SLOTS
+        self.registers.advance(len(self.lines) + 1000)
+
+    # pipes
+
+    def flush_windows(self, extra=None):
+        """Per pipe, the core-cycle spans in which its write side drops data."""
+        windows = {p: [] for p in range(self.pipes)}
+        end = len(self.lines) + 100000
+        for p in range(self.pipes):
+            log = sorted(self.registers.enable_log[p])
+            for n, (t, enabled) in enumerate(log):
+                if not enabled:
+                    following = [u for u, on in log[n + 1:] if on]
+                    windows[p].append((t, following[0] if following else end))
+        for t, kind, arg in self.events:
+            if kind in ("reset_core", "reset_pix"):
+                for p in range(self.pipes):
+                    windows[p].append((t, t + arg))
+        for p, spans in (extra or {}).items():
+            windows[p].extend(spans)
+        return windows
+
+    def run_pipes(self, extra_windows=None):
+        self.windows = self.flush_windows(extra_windows)
+        for pipe in self.pipe_units:
+            pipe.run(self.windows[pipe.index])
+            self.estimate_output(pipe)
+
+    def estimate_output(self, pipe):
+        """Core cycle at which each frame's last group leaves, for a pixel side that keeps up."""
+        ratio = self.pix_period_ps / 888.9
+        busy = 0.0
+        for frame in pipe.frames:
+            config = frame["config"]
+            groups_per_line = config["width"] // 4
+            entries_per_line = line_bytes(config["width"], config["bpc"]) // ENTRY_BYTES
+            clocks = max(groups_per_line, entries_per_line)
+            if config["bpc"] == 12:
+                clocks = max(clocks, groups_per_line * 9 / 8)
+            step = line_bytes(config["width"], config["bpc"])
+            arrivals = frame["arrivals"]
+            index = 0
+            for line in range(config["height"]):
+                need = (line + 1) * step
+                while index < len(arrivals) and arrivals[index][1] < need:
+                    index += 1
+                if index >= len(arrivals):
+                    break
+                ready = arrivals[index][0] + 12
+                busy = max(busy, ready) + clocks * ratio
+            frame["done"] = busy
+
+    def run(self, extra_windows=None):
+        self.run_lanes()
+        self.run_fec()
+        self.run_framer()
+        self.run_pipes(extra_windows)
+        return self
+
+    # results
+
+    def irq_status(self, pipe_overflows=()):
+        last_reset = max([t + held for t, held in self.axi_resets], default=-1)
+        bits = set()
+        for t in self.deskew.overflow_cycles:
+            if t >= last_reset:
+                bits.add(IRQ_DESKEW_OVERFLOW)
+        for t in self.deskew.align_lost_cycles:
+            if t >= last_reset:
+                bits.add(IRQ_ALIGN_LOST)
+        for t, bit in self.irq_core_events:
+            if t >= last_reset:
+                bits.add(bit)
+        if any(t >= last_reset for t in self.registers.act_log):
+            bits.add(IRQ_ACT)
+        for p in pipe_overflows:
+            bits.add(IRQ_PIPE_OVERFLOW + p)
+        return sum(1 << bit for bit in bits)
+
+    def link_status(self):
+        status = 0
+        for lane in range(LANES):
+            front = self.front_ends[lane][-1]
+            if front.lock_cycle is not None and not front.unlock_cycles:
+                status |= 1 << lane
+        if self.deskew.beats and self.deskew.beats[-1]["cycle"] > max(
+                self.deskew.overflow_cycles + self.deskew.align_lost_cycles + [-1]):
+            status |= 1 << 4
+        return status
