@@ -2,7 +2,6 @@
 
 package dprx_pkg;
 
-  localparam int MAX_PIPES = 4;
   localparam int NUM_LANES = 4;
 
   // Sync headers as {h3, h2, h1, h0}
