@@ -367,12 +367,21 @@ class Stimulus:
     sets both its bit offset (delay mod 33) and its skew in symbols.
     """
 
-    def __init__(self, transmitter, delays, patterns, seed):
+    def __init__(self, transmitter, delays, patterns, seed, tail_cycles=8):
         self.tx = transmitter
         self.delays = list(delays)
         rng = random.Random(seed)
-        self.cycles = len(patterns[0])
-        self.valid = [list(p) for p in patterns]
+        # stop a few cycles after the last lane has sent every block, so the words that
+        # follow never make up a whole FEC frame
+        last = 0
+        for lane in range(LANES):
+            cycles = [t for t, v in enumerate(patterns[lane]) if v]
+            needed = words_needed(transmitter, self.delays[lane])
+            if len(cycles) < needed:
+                raise ValueError("lane %d needs %d valid cycles, pattern has %d" % (lane, needed, len(cycles)))
+            last = max(last, cycles[needed - 1])
+        self.cycles = min(len(patterns[0]), last + 1 + tail_cycles)
+        self.valid = [list(p[:self.cycles]) for p in patterns]
         self.words = []
         self.word_cycles = []
         for lane in range(LANES):
@@ -385,8 +394,6 @@ class Stimulus:
             for block in transmitter.blocks[lane]:
                 writer.push(block, BLOCK_BITS)
             cycles = [t for t in range(self.cycles) if self.valid[lane][t]]
-            if WORD_BITS * len(cycles) < writer.count + WORD_BITS * len(writer.words):
-                raise ValueError("lane %d needs more than %d valid cycles" % (lane, len(cycles)))
             # the link goes on with data blocks until the pattern ends
             while len(writer.words) < len(cycles):
                 writer.push(make_block(HEADER_DATA, rng.getrandbits(128)), BLOCK_BITS)

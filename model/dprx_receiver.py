@@ -11,7 +11,7 @@ from collections import deque
 
 from dprx_fec import CORRECTED, DATA_BEATS, FAILED, FRAME_BEATS, fec_decode
 from dprx_link import (BLOCK_BITS, HEADER_BITS, HEADER_CONTROL, HEADER_DATA, LANES, LANE_SEEDS,
-                       SLOTS, SYMBOL_BITS, SYMBOLS_PER_BLOCK, WORD_BITS, block_payload,
+                       SLOTS, SYMBOL_BITS, WORD_BITS, block_payload,
                        scrambler_block, symbols_of)
 from dprx_video import BPC_CODES, ENTRY_BYTES, line_bytes, unpack_frame
 
@@ -289,7 +289,9 @@ class Pipe:
             t = slot["time"]
             if any(first <= t <= last for first, last in windows):
                 if current is not None:
-                    current["cut"] = True
+                    config = current["config"]
+                    if len(current["data"]) < config["height"] * line_bytes(config["width"], config["bpc"]):
+                        current["cut"] = True
                     current = None
                 waiting = True
                 continue

@@ -1,0 +1,61 @@
+"""Encoder against receiver on short links, including the deskew depth."""
+
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from dprx_link import (WORD_BITS, Stimulus, StreamSource, Transmitter, block_table,
+                       full_duty, words_needed)
+from dprx_receiver import Receiver
+from gen_cases import config_writes
+
+
+def link(skew):
+    streams = [StreamSource(0, 8, 32, 4, 3), StreamSource(1, 12, 32, 2, 3)]
+    table = block_table([(0, 1, 30), (1, 31, 63)])
+    tx = Transmitter(3, streams, {0: table}, [32], preamble_blocks=200)
+    tx.build()
+    delays = [0] + [WORD_BITS * skew] * 3
+    cycles = max(words_needed(tx, d) for d in delays) + 8
+    stim = Stimulus(tx, delays, [full_duty(cycles)] * 4, 4)
+    rx = Receiver(stim.lines, 4, config_writes(streams, table))
+    rx.run()
+    return tx, rx
+
+
+def test_round_trip():
+    tx, rx = link(0)
+    assert not rx.deskew.overflow_cycles and not rx.deskew.align_lost_cycles
+    for stream, source in tx.streams.items():
+        frames = rx.pipe_units[stream].frames
+        assert len(frames) == source.frames
+        for number, frame in enumerate(frames):
+            assert frame["groups"] == source.reference(number)
+
+
+def test_deskew_depth():
+    _, rx = link(510)
+    assert not rx.deskew.overflow_cycles
+    assert len(rx.deskew.beats) > 900
+    _, rx = link(511)
+    assert rx.deskew.overflow_cycles
+
+
+def test_bad_input_is_seen():
+    _, rx = link(0)
+    tx2 = Transmitter(3, [StreamSource(0, 8, 32, 4, 3), StreamSource(1, 12, 32, 2, 3)],
+                      {0: block_table([(0, 1, 30), (1, 31, 63)])}, [32], preamble_blocks=200)
+    tx2.frame_errors[5] = [(0, 1), (400, 1), (800, 1)]
+    tx2.build()
+    cycles = words_needed(tx2, 0) + 8
+    stim = Stimulus(tx2, [0] * 4, [full_duty(cycles)] * 4, 4)
+    rx2 = Receiver(stim.lines, 4, rx.writes).run()
+    assert rx2.fec_failed + rx2.fec_corrected > 0
+
+
+if __name__ == "__main__":
+    for name, function in sorted(globals().items()):
+        if name.startswith("test_"):
+            function()
+    print("test_link: pass")
