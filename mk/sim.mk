@@ -1,0 +1,57 @@
+# Testbench builds and runs (Verilator)
+
+SIM_BUILD := $(BUILD)/tb
+SIM_JOBS ?= 4
+SIM_PERIOD_NS := 0.8888
+SIM_RUNS ?= workload fec skew skew_limit act bpc overflow disable resets header_error latency
+
+# RTL in synthesis order, then the macro models and the bench helpers (package first)
+SIM_RTL ?= $(if $(wildcard rtl/files.f),$(shell grep -v '^\s*\(#\|$$\)' rtl/files.f),$(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)))
+SIM_MODELS ?= $(wildcard tb/macros/*.sv)
+SIM_CELLS ?= -v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+SIM_TB_COMMON := tb/dprx_tb_pkg.sv tb/dprx_tb_clocks.sv tb/dprx_tb_axi.sv
+
+# Same simulator settings as the sign-off bench build, so run times compare
+SIM_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	-Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-SPECIFYIGN --x-initial unique --x-assign unique \
+	--build-jobs $(SIM_JOBS) -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
+
+.PHONY: test latency sim-build
+
+sim-build: $(SIM_BUILD)/bench/Vdprx_tb ## build the sign-off testbench
+
+$(SIM_BUILD)/bench/Vdprx_tb: $(SIM_RTL) $(SIM_MODELS) $(SIM_TB_COMMON) tb/dprx_tb.sv
+	@mkdir -p $(@D)
+	$(SIM_VERILATOR) --top-module dprx_tb --Mdir $(@D) $(SIM_TB_COMMON) $(SIM_RTL) $(SIM_MODELS) $(SIM_CELLS) tb/dprx_tb.sv > $(@D)/build.log 2>&1 \
+		|| { grep -m5 '%Error' $(@D)/build.log; exit 1; }
+
+$(SIM_BUILD)/latency/Vdprx_latency_tb: $(SIM_RTL) $(SIM_MODELS) $(SIM_TB_COMMON) tb/dprx_latency_tb.sv
+	@mkdir -p $(@D)
+	$(SIM_VERILATOR) --top-module dprx_latency_tb --Mdir $(@D) $(SIM_TB_COMMON) $(SIM_RTL) $(SIM_MODELS) $(SIM_CELLS) tb/dprx_latency_tb.sv > $(@D)/build.log 2>&1 \
+		|| { grep -m5 '%Error' $(@D)/build.log; exit 1; }
+
+# A run passes when its last line is BENCH PASS and nothing in its log reports a failure.
+test: $(SIM_BUILD)/bench/Vdprx_tb ## run every testbench run
+	@cd $(ROOT); passed=0; failed=0; total=0; \
+	for run in $(SIM_RUNS); do \
+		log=$(SIM_BUILD)/run_$$run.log; \
+		start=$$(date +%s.%N); \
+		timeout 300 $(SIM_BUILD)/bench/Vdprx_tb +test=$$run +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
+		seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+		total=$$(echo "$$total + $$seconds" | bc); \
+		if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -qE 'BENCH FAIL|%Error|Assertion failed|%Fatal' $$log; then \
+			passed=$$((passed + 1)); printf '%-14s PASS %6.2f s\n' $$run $$seconds; \
+		else \
+			failed=$$((failed + 1)); printf '%-14s FAIL %6.2f s  %s\n' $$run $$seconds "$$(grep -m1 -E 'BENCH FAIL|%Error|Assertion failed|%Fatal' $$log)"; \
+		fi; \
+	done; \
+	printf 'run time %.1f s\n' $$total; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+latency: $(SIM_BUILD)/latency/Vdprx_latency_tb ## worst lane-to-FIFO latency, at most 56 cycles
+	@cd $(ROOT); log=$(SIM_BUILD)/run_latency_bench.log; \
+	timeout 300 $(SIM_BUILD)/latency/Vdprx_latency_tb +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
+	grep -E '^FIGURE|BENCH' $$log; \
+	worst=$$(awk '/^FIGURE latency_cycles/ {print $$3}' $$log); \
+	[ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && [ -n "$$worst" ] && [ $$worst -le 56 ]
