@@ -124,7 +124,9 @@ offset   name               access  dom.  fields
 
 p runs from 0 to P-1 and k from 0 to 7. Pipe registers of p at or above P read zero.
 RO/WC counters are read-only, and any write to them clears them. The register reset
-values are zero, but ``ID``.
+values are zero, but ``ID``. Registers marked *core* are cleared by ``rst_core_n``
+and kept through ``rst_axi_n``. The others are cleared by ``rst_axi_n`` only.
+``LINK_STATUS`` keeps the lanes locked and aligned while ``lane_valid`` is low.
 
 ``IRQ_STATUS`` bits are set by one-cycle core events that are held until the
 ``clk_axi`` side has taken them, so no event is lost. ``PIPE_SIZE`` and the

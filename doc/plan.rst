@@ -194,7 +194,7 @@ One copy per lane. The input register takes ``lane_data`` and ``lane_valid``. A 
 window of five words and a word phase counter feed a 132-bit gearbox, a six-stage log
 shifter that picks the block at the current bit offset. The offset has 132 values.
 
-The lock machine starts in hunt. In hunt, a block whose header is not exactly one of
+The lock machine starts in hunt, at the first valid bit after reset. In hunt, a block whose header is not exactly one of
 the two codes slips the offset by one bit and clears the good count; 16 blocks in a
 row with exact headers lock the lane. In lock, a header that is not exact is a bad
 header, and 4 bad headers in a row return the lane to hunt. While locked, the block
@@ -227,8 +227,10 @@ Alignment:
    loses alignment: the FIFOs are emptied and step 1 begins again. So does a lane
    that leaves lock.
 4. The fill of a lane is the number of entries written, the holding register
-   included, less the number read. A write at a fill of 511 is an overflow. It drops
-   the entry, empties the FIFOs and begins step 1 again.
+   included, less the number read. A write in a cycle whose fill, after that cycle's
+   read, is already 511 is an overflow. The writes of every lane in that cycle are
+   dropped, the FIFOs are emptied and step 1 begins again. An overflow is reported as
+   a deskew overflow only, not as a loss of alignment.
 
 At full valid duty with equal bit offsets, a lane that is S symbols ahead of the
 latest reaches a fill of S + 1, so skews up to 510 symbols are absorbed and a skew of
