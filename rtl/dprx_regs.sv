@@ -139,16 +139,13 @@ module dprx_regs #(
   end
 
   // ACT handshake
-  // The framer holds act_request until it sees act_taken, which is high for one cycle.
-  logic act_copy;
-
-  assign act_copy = act_request && !act_taken;
-
+  // The framer holds act_request until it sees act_taken, which is high for one cycle. The copy
+  // is made at the end of that cycle, so the wide enable comes from a flop.
   always_ff @(posedge clk) begin
     if (reset) begin
       act_taken <= 1'b0;
     end else begin
-      act_taken <= act_copy;
+      act_taken <= act_request && !act_taken;
     end
   end
 
@@ -158,7 +155,7 @@ module dprx_regs #(
   logic [7:0] irq_set;
   logic [7:0] irq_clear;
 
-  assign irq_set = event_pending | {4'b0000, act_copy, 3'b000};
+  assign irq_set = event_pending | {4'b0000, act_taken, 3'b000};
   assign irq_clear = write_irq_status && axi_wstrb[0] ? axi_wdata[7:0] : 8'h00;
 
   always_ff @(posedge clk) begin
@@ -248,7 +245,7 @@ module dprx_regs #(
   always_ff @(posedge clk) begin
     if (reset) begin
       vc_table <= '0;
-    end else if (act_copy) begin
+    end else if (act_taken) begin
       vc_table <= vc_shadow;
     end
   end
@@ -257,22 +254,22 @@ module dprx_regs #(
 
   // Read channel
   // A read of a core register during core reset is accepted and then held in read_wait, with
-  // rvalid low, until the core is out of reset.
+  // rvalid low, until the core is out of reset. It is then answered from a small mux of the core
+  // registers, which keeps the held address off the main read mux.
   logic read_busy;
   logic read_ready;
   logic read_accept;
-  logic read_wait;
-  logic [11:2] read_address_held;
-  logic [11:2] read_address;
   logic read_blocked;
-  logic read_now;
-  logic [31:0] read_data;
+  logic read_wait;
+  logic read_resume;
+  logic [11:2] read_address;
+  logic [11:2] read_address_held;
   logic axi_rvalid_held;
 
   assign read_accept = read_ready && axi_arvalid;
-  assign read_address = read_wait ? read_address_held : axi_araddr;
-  assign read_blocked = is_core_register(read_address) && core_in_reset;
-  assign read_now = (read_accept || read_wait) && !read_blocked;
+  assign read_address = axi_araddr;
+  assign read_blocked = is_core_register(axi_araddr) && core_in_reset;
+  assign read_resume = read_wait && !core_in_reset;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -292,8 +289,10 @@ module dprx_regs #(
   always_ff @(posedge clk) begin
     if (reset) begin
       read_wait <= 1'b0;
-    end else begin
-      read_wait <= (read_accept || read_wait) && read_blocked;
+    end else if (read_accept) begin
+      read_wait <= read_blocked;
+    end else if (read_resume) begin
+      read_wait <= 1'b0;
     end
   end
 
@@ -303,48 +302,82 @@ module dprx_regs #(
     end
   end
 
-  // Read mux
+  // Register words
   logic [1:0] read_pipe;
-  logic read_pipe_present;
   logic [2:0] read_vc_word;
+  logic [31:0] pipe_words [4][3];
+  logic [31:0] pipe_word;
+  logic [191:0] vc_shadow_slots;
+  logic [23:0] shadow_fields;
+  logic [23:0] active_fields;
+  logic [31:0] vc_word;
 
   assign read_pipe = read_address[5:4];
-  assign read_pipe_present = 32'(read_pipe) < NUM_PIPES;
   assign read_vc_word = read_address[4:2];
+  assign vc_shadow_slots = {vc_shadow, 3'b000};
+  assign shadow_fields = vc_shadow_slots[24*read_vc_word +: 24];
+  assign active_fields = vc_active[24*read_vc_word +: 24];
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      pipe_words[p][0] = '0;
+      pipe_words[p][1] = '0;
+      pipe_words[p][2] = '0;
+      if (p < NUM_PIPES) begin
+        pipe_words[p][0] = {29'd0, pipe_bpc[2*p +: 2], pipe_enable[p]};
+        pipe_words[p][1] = {3'd0, pipe_height[13*p +: 13], 3'd0, pipe_width[13*p +: 13]};
+        pipe_words[p][2] = {frame_count[16*p +: 16], 14'd0, slots_status[p], running_status[p]};
+      end
+    end
+  end
+
+  assign pipe_word = read_address[3:2] == 2'd3 ? 32'd0 : pipe_words[read_pipe][read_address[3:2]];
+
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      vc_word[4*j +: 4] = {1'b0, is_vc_active(read_address[11:5]) ? active_fields[3*j +: 3] : shadow_fields[3*j +: 3]};
+    end
+  end
+
+  // Main read mux, one select per register group
+  logic [11:0] read_word;
+  logic [31:0] read_data;
+
+  assign read_word = {read_address, 2'b00};
 
   always_comb begin
     read_data = '0;
-    case ({read_address[11:2], 2'b00})
-      ADDR_ID: read_data = {ID_CODE, VERSION, 8'(NUM_PIPES)};
-      ADDR_LINK_STATUS: read_data = {27'd0, link_status};
-      ADDR_IRQ_STATUS: read_data = {24'd0, irq_status};
-      ADDR_IRQ_ENABLE: read_data = {24'd0, irq_enable};
-      ADDR_FEC_CORRECTED: read_data = {16'd0, corrected_count};
-      ADDR_FEC_FAILED: read_data = {16'd0, failed_count};
-      default: read_data = '0;
+    read_data |= read_word == ADDR_ID ? {ID_CODE, VERSION, 8'(NUM_PIPES)} : 32'd0;
+    read_data |= read_word == ADDR_LINK_STATUS ? {27'd0, link_status} : 32'd0;
+    read_data |= read_word == ADDR_IRQ_STATUS ? {24'd0, irq_status} : 32'd0;
+    read_data |= read_word == ADDR_IRQ_ENABLE ? {24'd0, irq_enable} : 32'd0;
+    read_data |= read_word == ADDR_FEC_CORRECTED ? {16'd0, corrected_count} : 32'd0;
+    read_data |= read_word == ADDR_FEC_FAILED ? {16'd0, failed_count} : 32'd0;
+    read_data |= is_pipe_block(read_address[11:6]) ? pipe_word : 32'd0;
+    read_data |= is_vc_shadow(read_address[11:5]) || is_vc_active(read_address[11:5]) ? vc_word : 32'd0;
+  end
+
+  // Core registers for a read that waited
+  logic [11:0] held_word;
+  logic [1:0] held_pipe;
+  logic [31:0] held_data;
+
+  assign held_word = {read_address_held, 2'b00};
+  assign held_pipe = read_address_held[5:4];
+
+  always_comb begin
+    case (held_word)
+      ADDR_LINK_STATUS: held_data = {27'd0, link_status};
+      ADDR_FEC_CORRECTED: held_data = {16'd0, corrected_count};
+      ADDR_FEC_FAILED: held_data = {16'd0, failed_count};
+      default: held_data = pipe_words[held_pipe][2];
     endcase
-    if (is_pipe_block(read_address[11:6]) && read_pipe_present) begin
-      case (read_address[3:2])
-        2'd0: read_data = {29'd0, pipe_bpc[2*read_pipe +: 2], pipe_enable[read_pipe]};
-        2'd1: read_data = {3'd0, pipe_height[13*read_pipe +: 13], 3'd0, pipe_width[13*read_pipe +: 13]};
-        2'd2: read_data = {frame_count[16*read_pipe +: 16], 14'd0, slots_status[read_pipe], running_status[read_pipe]};
-        default: read_data = '0;
-      endcase
-    end
-    for (int s = 1; s < 64; s++) begin
-      if (is_vc_shadow(read_address[11:5]) && 32'(read_vc_word) == s / 8) begin
-        read_data[4*(s % 8) +: 3] = vc_shadow[3*s +: 3];
-      end
-      if (is_vc_active(read_address[11:5]) && 32'(read_vc_word) == s / 8) begin
-        read_data[4*(s % 8) +: 3] = vc_table[3*s +: 3];
-      end
-    end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       axi_rvalid_held <= 1'b0;
-    end else if (read_now) begin
+    end else if ((read_accept && !read_blocked) || read_resume) begin
       axi_rvalid_held <= 1'b1;
     end else if (axi_rready) begin
       axi_rvalid_held <= 1'b0;
@@ -352,8 +385,10 @@ module dprx_regs #(
   end
 
   always_ff @(posedge clk) begin
-    if (read_now) begin
+    if (read_accept && !read_blocked) begin
       axi_rdata <= read_data;
+    end else if (read_resume) begin
+      axi_rdata <= held_data;
     end
   end
 

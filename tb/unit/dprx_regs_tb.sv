@@ -614,12 +614,12 @@ module dprx_regs_tb;
     fork
       axi_write(12'h20C, 32'h0000_0000);
       begin
-        wait (full.awready);
+        @(posedge clk_axi);
         @(posedge clk_core);
         act_request <= #1 1'b1;
-        @(posedge clk_core);
+        @(posedge clk_axi);
         #2;
-        check(full.act_taken, "ACT not taken in the write cycle");
+        check(full.act_taken && full.awready, "ACT copy not in the write accept cycle");
         act_request <= #1 1'b0;
       end
     join
