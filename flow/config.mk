@@ -1,0 +1,33 @@
+# ORFS synthesis of dprx on ASAP7
+
+export DESIGN_NAME = dprx
+export DESIGN_NICKNAME = dprx
+export PLATFORM = asap7
+
+export VERILOG_FILES = $(addprefix $(ROOT)/,$(shell grep -v '^\s*\(#\|//\|$$\)' $(ROOT)/rtl/files.f))
+export SDC_FILE = $(ROOT)/constraints/dprx_func.sdc
+export SYNTH_HDL_FRONTEND = slang
+
+# Map at the slow corner, where the clock is closed.
+export CORNER = WC
+export ABC_CLOCK_PERIOD_IN_PS = 888.8
+
+# The stock adder map (FAx1, HAxp5) and the yosys-internal ABC pass gave logic too slow for
+# this clock at this size. LVT comes first, so flops and clock buffers are LVT.
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+
+# Keep the units apart, so that equal registers in different lanes or pipes are not merged
+# into one flop that serves the whole die.
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 1000
+
+# SRAM macros
+MACROS = fakeram7_256x34 fakeregfile_64x64 fakeregfile_128x64
+export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+export NUM_CORES = 4
