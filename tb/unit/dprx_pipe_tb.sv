@@ -209,16 +209,35 @@ module dprx_pipe_tb;
   bit     content_check = 1'b0;
 
   longint driven_cycle;
+  bit     link_down = 1'b0;
+  bit     at_edge = 1'b0;
 
+  // The beat after a reset goes out in the first cycle, so that the framer's first
+  // cycle out of reset carries the LL-CP's first data beat.
   task automatic send_beat(input logic [127:0] beat, input bit first);
-    while (($urandom % 100) >= duty_percent) begin
+    if (core_reset) begin
+      link_down = 1'b1;
+    end
+    if (link_down) begin
+      if (core_reset) begin
+        @(posedge clk_core);
+        #100;
+        data_valid = 1'b0;
+        data_first = 1'b0;
+      end
+      return;
+    end
+    if (!at_edge) begin
+      while (!first && ($urandom % 100) >= duty_percent) begin
+        @(posedge clk_core);
+        #100;
+        data_valid = 1'b0;
+        data_first = 1'b0;
+      end
       @(posedge clk_core);
       #100;
-      data_valid = 1'b0;
-      data_first = 1'b0;
     end
-    @(posedge clk_core);
-    #100;
+    at_edge = 1'b0;
     data_valid = 1'b1;
     data = beat;
     data_first = first;
@@ -301,7 +320,7 @@ module dprx_pipe_tb;
         end
         taken[s] += n;
         send_beat(beat, 1'b0);
-        if (s < PIPES && n > 0) begin
+        if (s < PIPES && n > 0 && !link_down) begin
           beat_cycle[s][beat_tail[s] % RING] = driven_cycle;
           beat_first[s][beat_tail[s] % RING] = bytes_in[s];
           beat_tail[s]++;
@@ -335,12 +354,18 @@ module dprx_pipe_tb;
       if (!source_on || core_reset) begin
         @(posedge clk_core);
         #100;
-        data_valid = 1'b0;
-        data_first = 1'b0;
+        if (!source_on || core_reset) begin
+          data_valid = 1'b0;
+          data_first = 1'b0;
+        end else begin
+          at_edge = 1'b1;
+        end
         first = 1'b1;
+        link_down = 1'b0;
       end else begin
         send_mtp(first);
-        first = 1'b0;
+        first = link_down;
+        link_down = 1'b0;
       end
     end
   end
@@ -691,7 +716,7 @@ module dprx_pipe_tb;
   // slot behind it: its partial write finds no free entry.
   task automatic test_partial_full();
     longint writes;
-    set_stream(0, 8, 64, 40);
+    set_stream(0, 8, 64, 8);
     duty_percent = 100;
     enable = 3'b001;
     fixed_count[0] = '{512, 512, 512, 512, 4};
@@ -716,6 +741,8 @@ module dprx_pipe_tb;
     if (g_pipe[0].u_pipe.u_repacker.residue_count != 4'd0 && !g_pipe[0].u_pipe.u_repacker.waiting_start) begin
       fail("repacker still holds the residue after the overflow");
     end
+    // Below the 8-bit drain rate at 600 MHz, so that the recovery does not overflow again
+    stream_limit[0] = 192;
     pix_stopped = 1'b0;
     recovery_watch[0] = 1'b1;
     run_mtps(30);
@@ -825,7 +852,7 @@ module dprx_pipe_tb;
       #100;
       core_reset = 1'b1;
       core_cycles(20);
-      #100;
+      #50;
       core_reset = 1'b0;
     end else begin
       @(posedge clk_pix);
