@@ -84,7 +84,7 @@ module dprx
 
   for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_lane
     dprx_lane_frontend #(
-      .SEED (LANE_SEED[lane])
+      .SEED (LANE_SEED[23*lane +: 23])
     ) u_frontend (
       .clk             (clk_core),
       .reset           (core_reset),
