@@ -30,19 +30,23 @@ $(SIM_BUILD)/latency/Vdprx_latency_tb: $(SIM_RTL) $(SIM_MODELS) $(SIM_TB_COMMON)
 	$(SIM_VERILATOR) --top-module dprx_latency_tb --Mdir $(@D) $(SIM_TB_COMMON) $(SIM_RTL) $(SIM_MODELS) $(SIM_CELLS) tb/dprx_latency_tb.sv > $(@D)/build.log 2>&1 \
 		|| { grep -m5 '%Error' $(@D)/build.log; exit 1; }
 
-# A run passes when its last line is BENCH PASS and nothing in its log reports a failure.
+# A run passes when its last line, apart from FIGURE lines and the simulator's closing
+# report, is BENCH PASS and nothing in its log reports a failure. Run time is the
+# simulator's own cpu figure, as the sign-off bench check counts it.
+SIM_VERDICT = grep -vE '^(- |FIGURE )' $$log | grep -v '^\s*$$' | tail -n 1
+SIM_TROUBLE = 'BENCH FAIL|%Error|%Fatal|Assertion failed'
+
 test: $(SIM_BUILD)/bench/Vdprx_tb ## run every testbench run
 	@cd $(ROOT); passed=0; failed=0; total=0; \
 	for run in $(SIM_RUNS); do \
 		log=$(SIM_BUILD)/run_$$run.log; \
-		start=$$(date +%s.%N); \
 		timeout 300 $(SIM_BUILD)/bench/Vdprx_tb +test=$$run +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
-		seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
-		total=$$(echo "$$total + $$seconds" | bc); \
-		if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -qE 'BENCH FAIL|%Error|Assertion failed|%Fatal' $$log; then \
-			passed=$$((passed + 1)); printf '%-14s PASS %6.2f s\n' $$run $$seconds; \
+		seconds=$$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' $$log); \
+		total=$$(echo "$$total + $${seconds:-0}" | bc); \
+		if [ "$$($(SIM_VERDICT))" = "BENCH PASS" ] && ! grep -qE $(SIM_TROUBLE) $$log; then \
+			passed=$$((passed + 1)); printf '%-14s PASS %6.2f s\n' $$run $${seconds:-0}; \
 		else \
-			failed=$$((failed + 1)); printf '%-14s FAIL %6.2f s  %s\n' $$run $$seconds "$$(grep -m1 -E 'BENCH FAIL|%Error|Assertion failed|%Fatal' $$log)"; \
+			failed=$$((failed + 1)); printf '%-14s FAIL %6.2f s  %s\n' $$run $${seconds:-0} "$$(grep -m1 -E $(SIM_TROUBLE) $$log)"; \
 		fi; \
 	done; \
 	printf 'run time %.1f s\n' $$total; \
@@ -52,6 +56,6 @@ test: $(SIM_BUILD)/bench/Vdprx_tb ## run every testbench run
 latency: $(SIM_BUILD)/latency/Vdprx_latency_tb ## worst lane-to-FIFO latency, at most 56 cycles
 	@cd $(ROOT); log=$(SIM_BUILD)/run_latency_bench.log; \
 	timeout 300 $(SIM_BUILD)/latency/Vdprx_latency_tb +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
-	grep -E '^FIGURE|BENCH' $$log; \
+	grep -E '^(FIGURE|BENCH|worst)' $$log; \
 	worst=$$(awk '/^FIGURE latency_cycles/ {print $$3}' $$log); \
-	[ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && [ -n "$$worst" ] && [ $$worst -le 56 ]
+	[ "$$($(SIM_VERDICT))" = "BENCH PASS" ] && ! grep -qE $(SIM_TROUBLE) $$log && [ -n "$$worst" ] && [ $$worst -le 56 ]

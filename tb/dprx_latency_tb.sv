@@ -15,9 +15,9 @@ module dprx_latency_tb;
   logic clk_core;
   logic clk_axi;
   logic clk_pix;
-  logic rst_core_n = 1'b0;
-  logic rst_axi_n = 1'b0;
-  logic rst_pix_n = 1'b0;
+  logic rst_core_n = 1'b1;
+  logic rst_axi_n = 1'b1;
+  logic rst_pix_n = 1'b1;
 
   dprx_tb_clocks clocks (
     .clk_core (clk_core),
@@ -241,6 +241,10 @@ module dprx_latency_tb;
       next_slot[p] = find_slot(p, 0);
     end
 
+    #0.1;
+    rst_core_n = 1'b0;
+    rst_axi_n = 1'b0;
+    rst_pix_n = 1'b0;
     repeat (20) @(negedge clk_core);
     rst_pix_n = 1'b1;
     rst_core_n = 1'b1;

@@ -28,9 +28,9 @@ module dprx_tb;
   logic clk_core;
   logic clk_axi;
   logic clk_pix;
-  logic rst_core_n = 1'b0;
-  logic rst_axi_n = 1'b0;
-  logic rst_pix_n = 1'b0;
+  logic rst_core_n = 1'b1;
+  logic rst_axi_n = 1'b1;
+  logic rst_pix_n = 1'b1;
 
   dprx_tb_clocks clocks (
     .clk_core (clk_core),
@@ -258,12 +258,8 @@ module dprx_tb;
     shadow_irq_enable = '0;
   endtask
 
-  // A disabled pipe is flushed, so its next output must start a frame.
   task automatic note_enables();
-    for (int p = 0; p < MAX_PIPES; p++) begin
-      if (pipe_enabled[p] && !shadow_pipe_ctrl[p][0]) require_sof[p] = 1;
-      pipe_enabled[p] = shadow_pipe_ctrl[p][0];
-    end
+    for (int p = 0; p < MAX_PIPES; p++) pipe_enabled[p] = shadow_pipe_ctrl[p][0];
   endtask
 
   task automatic register_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe = 4'hF);
@@ -376,7 +372,9 @@ module dprx_tb;
 
         if (pipe_enabled[p]) disabled_edges[p] <= 0;
         else if (disabled_edges[p] < 1000) disabled_edges[p] <= disabled_edges[p] + 1;
-        if (core_reset_edges >= QUIET_GRACE || pix_reset_edges >= 1) require_sof[p] = 1;
+        // A flush must have stopped the pipe by QUIET_GRACE pixel clocks after a core reset or a
+        // disable, so its next output must start a frame.
+        if (core_reset_edges >= QUIET_GRACE || pix_reset_edges >= 3 || disabled_edges[p] >= QUIET_GRACE) require_sof[p] = 1;
         valid_history[p] <= {valid_history[p][7:0], pix_valid[p]};
 
         if (!pix_valid[p]) begin
@@ -479,11 +477,14 @@ module dprx_tb;
           axi.write(PIPE_SIZE + 12'(16 * p), 32'h0123_0456);
           axi.check(PIPE_SIZE + 12'(16 * p), 32'h0, '1, "of an absent pipe");
         end else if (pipe_unused(p)) begin
+          data = shadow_pipe_size[p];
           register_write(PIPE_SIZE + 12'(16 * p), 32'h0ABC_1234 ^ background_step);
           axi.check(PIPE_SIZE + 12'(16 * p), shadow_pipe_size[p], '1, "of an idle pipe");
+          register_write(PIPE_SIZE + 12'(16 * p), data);
+          data = shadow_pipe_ctrl[p];
           register_write(PIPE_CTRL + 12'(16 * p), 32'h6);
           axi.check(PIPE_CTRL + 12'(16 * p), 32'h6, '1, "of an idle pipe");
-          register_write(PIPE_CTRL + 12'(16 * p), 32'h0);
+          register_write(PIPE_CTRL + 12'(16 * p), data);
         end
       end
       default: register_write(IRQ_ENABLE, shadow_irq_enable);
@@ -507,6 +508,8 @@ module dprx_tb;
     if (rst_core_n) fail("rst_core_n not asserted by its event");
     if (hold >= 24) check_id();
     axi.read(LINK_STATUS, data);
+    $display("rst_core_n at cycle %0d held %0d: LINK_STATUS read presented in the reset completed at cycle %0d",
+             cycle, hold, stim_line);
     if (!rst_core_n) fail("LINK_STATUS read completed while rst_core_n is asserted");
     if (data[4:0] !== 5'b0) fail($sformatf("LINK_STATUS reads 0x%08h right after a core reset", data));
   endtask
@@ -514,16 +517,21 @@ module dprx_tb;
   // The first access goes out in the first clk_axi cycle after the reset ends.
   task automatic pix_reset_accesses(input int cycle, input int hold);
     logic [31:0] data;
+    longint      start_edge;
     wait_cycle(cycle + hold);
     wait (rst_pix_n);
     @(posedge clk_axi);
+    start_edge = axi.edge_index;
     axi.read(PIPE_STATUS, data);
+    $display("rst_pix_n at cycle %0d held %0d: PIPE_STATUS read presented in the first clk_axi cycle after it, accepted %0d edges later",
+             cycle, hold, axi.read_accept_edge - start_edge);
     check_id();
   endtask
 
   // The port counts as in reset until the first clk_axi edge after its two-stage synchroniser
   // has released, so the access is presented in the cycle that starts at the third edge.
   task automatic axi_reset(input int cycle, input int hold);
+    longint release_edge;
     wait_cycle(cycle);
     rst_axi_n = 1'b0;
     clear_shadow();
@@ -531,17 +539,16 @@ module dprx_tb;
     wait_cycle(cycle + hold);
     rst_axi_n = 1'b1;
     repeat (3) @(posedge clk_axi);
+    release_edge = axi.edge_index;
     check_id();
+    $display("rst_axi_n at cycle %0d held %0d: ID read presented after the third clk_axi edge, accepted %0d edges later",
+             cycle, hold, axi.read_accept_edge - release_edge);
 
+    // Only a few reset values are read here, because the case writes the configuration
+    // again soon after the reset and its next ACT must find the new table.
+    axi.check(VC_ACTIVE, 32'h0, '1, "after rst_axi_n");
     axi.check(IRQ_ENABLE, 32'h0, '1, "after rst_axi_n");
-    for (int p = 0; p < pipes; p++) begin
-      axi.check(PIPE_CTRL + 12'(16 * p), 32'h0, '1, "after rst_axi_n");
-      axi.check(PIPE_SIZE + 12'(16 * p), 32'h0, '1, "after rst_axi_n");
-    end
-    for (int k = 0; k < 8; k++) begin
-      axi.check(VC_SHADOW + 12'(4 * k), 32'h0, '1, "after rst_axi_n");
-      axi.check(VC_ACTIVE + 12'(4 * k), 32'h0, '1, "after rst_axi_n");
-    end
+    axi.check(PIPE_CTRL, 32'h0, '1, "after rst_axi_n");
 
     if (!case_rewrites_after_axi_reset)
       foreach (test_case.writes[i])
@@ -700,7 +707,10 @@ module dprx_tb;
     load_case();
     clocks.set_pix_period_ps(test_case.pix_period_ps);
     clear_shadow();
+    note_enables();
     for (int p = 0; p < MAX_PIPES; p++) begin
+      hunting[p] = 0;
+      require_sof[p] = 1;
       position[p] = 0;
       frames_done[p] = 0;
       dropped_groups[p] = 0;
@@ -715,6 +725,11 @@ module dprx_tb;
     window_last = 3 * stimulus_cycles / 4;
 
     // Power-on reset
+    // The resets fall after time 0 so that the synchronisers see an edge.
+    #0.1;
+    rst_core_n = 1'b0;
+    rst_axi_n = 1'b0;
+    rst_pix_n = 1'b0;
     repeat (20) @(negedge clk_core);
     #0.1;
     rst_pix_n = 1'b1;

@@ -189,9 +189,16 @@ module dprx_tb_axi (
     else if (core_release_edges < 1000) core_release_edges <= core_release_edges + 1;
   end
 
+  // Nothing is judged before the power-on reset has seen a clk_axi edge, because a netlist
+  // may start from random register values.
+  bit armed = 0;
+
+  always @(posedge clk_axi)
+    if (!rst_axi_n) armed <= 1;
+
   always @(negedge rst_axi_n) begin
     #0.01;
-    if (axi_awready || axi_wready || axi_arready || axi_bvalid || axi_rvalid)
+    if (armed && (axi_awready || axi_wready || axi_arready || axi_bvalid || axi_rvalid))
       fail("AXI ready or valid still high after rst_axi_n fell");
   end
 
@@ -200,7 +207,8 @@ module dprx_tb_axi (
     else if (edges_after_release < 1000) edges_after_release <= edges_after_release + 1;
 
     // Port in reset until the synchroniser has released
-    if (!rst_axi_n || edges_after_release < 2) begin
+    if (!armed) begin
+    end else if (!rst_axi_n || edges_after_release < 2) begin
       if (axi_awready || axi_wready || axi_arready || axi_bvalid || axi_rvalid)
         fail("AXI ready or valid high while the port is in reset");
       write_waiting <= 0;
