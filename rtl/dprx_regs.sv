@@ -1,8 +1,8 @@
-// AXI4-Lite register unit on clk_axi: configuration, interrupts and both VC payload tables.
-// One write and one read are handled at a time, with registered ready and valid outputs that the
-// reset synchroniser forces low without a clock edge. Core-domain registers are read from
-// dprx_core_status, and an access to them waits while the core is in reset. The framer's ACT
-// request copies the shadow table into the active table in one cycle.
+// AXI4-Lite register unit on clk_axi, holding the configuration, the interrupts and both VC payload tables.
+// One write and one read are handled at a time, and the ready and valid outputs fall without a
+// clock edge when rst_axi_n asserts. Core-domain registers come from dprx_core_status, and an
+// access to them waits while the core is in reset. An ACT request from the framer copies the
+// shadow table into the active table.
 
 module dprx_regs #(
   parameter int NUM_PIPES = 4
