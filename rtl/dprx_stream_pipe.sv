@@ -132,8 +132,8 @@ module dprx_stream_pipe (
   // fields are captured only while that enable is low, so they are steady whenever used.
   logic        enable_at_pix;
   logic [1:0]  pix_bpc;
-  logic [10:0] pix_line_groups;
-  logic [12:0] pix_height;
+  logic [10:0] pix_last_group;
+  logic [12:0] pix_last_line;
 
   dprx_sync u_enable_sync (
     .clk   (clk_pix),
@@ -145,12 +145,12 @@ module dprx_stream_pipe (
   always_ff @(posedge clk_pix) begin
     if (pix_reset) begin
       pix_bpc <= 2'd0;
-      pix_line_groups <= 11'd0;
-      pix_height <= 13'd0;
+      pix_last_group <= 11'd0;
+      pix_last_line <= 13'd0;
     end else if (~enable_at_pix) begin
       pix_bpc <= bpc;
-      pix_line_groups <= width[12:2];
-      pix_height <= height;
+      pix_last_group <= width[12:2] - 11'd1;
+      pix_last_line <= height - 13'd1;
     end
   end
 
@@ -160,8 +160,8 @@ module dprx_stream_pipe (
     .reset             (pix_reset | pix_flush),
     .enable            (enable_at_pix),
     .bpc               (pix_bpc),
-    .line_groups       (pix_line_groups),
-    .height            (pix_height),
+    .last_group        (pix_last_group),
+    .last_line         (pix_last_line),
     .write_pointer     (write_pointer_at_pix),
     .read_enable       (read_enable),
     .read_address      (read_address),

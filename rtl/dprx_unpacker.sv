@@ -9,8 +9,8 @@ module dprx_unpacker (
   input  logic         reset,
   input  logic         enable,
   input  logic [1:0]   bpc,
-  input  logic [10:0]  line_groups,
-  input  logic [12:0]  height,
+  input  logic [10:0]  last_group,
+  input  logic [12:0]  last_line,
   input  logic [7:0]   write_pointer,
   output logic         read_enable,
   output logic [6:0]   read_address,
@@ -26,8 +26,6 @@ module dprx_unpacker (
 
   // Geometry
   logic [4:0]  group_bytes;
-  logic [10:0] last_group;
-  logic [12:0] last_line;
 
   always_comb begin
     case (bpc)
@@ -37,9 +35,6 @@ module dprx_unpacker (
       default: group_bytes = 5'd18;
     endcase
   end
-
-  assign last_group = line_groups - 11'd1;
-  assign last_line = height - 13'd1;
 
   // Entry queue, head at index 0
   logic [127:0] queue_data [3];
