@@ -407,31 +407,45 @@ module dprx_tb;
     return 1;
   endfunction
 
-  // Reset events
-  // Resets are asserted and released in mid-cycle, away from every clock edge.
-  task automatic core_reset(input int hold);
-    rst_core_n = 1'b0;
-    wait_cycle(stim_line + hold);
-    rst_core_n = 1'b1;
-  endtask
-
-  task automatic pix_reset(input int hold);
-    rst_pix_n = 1'b0;
-    wait_cycle(stim_line + hold);
-    rst_pix_n = 1'b1;
-  endtask
+  // Pin events
+  // Resets are asserted and released in mid-cycle, away from every clock edge. The actions
+  // are put in cycle order first, so that one process serves them all without forks.
+  typedef struct {
+    int    cycle;
+    string pin;
+    int    value;
+  } pin_action_t;
 
   initial begin : pin_events
+    pin_action_t actions[$];
+    pin_action_t action;
+    int          at;
+
     wait (stimulus_on);
     foreach (test_case.events[i]) begin
-      automatic case_event_t item = test_case.events[i];
-      wait_cycle(item.cycle);
-      case (item.kind)
-        "reset_core": fork core_reset(item.argument); join_none
-        "reset_pix": fork pix_reset(item.argument); join_none
-        "pix_period": clocks.set_pix_period_ps(item.argument);
-        "reset_axi": ;
-        default: fail({"event kind the bench does not know: ", item.kind});
+      case (test_case.events[i].kind)
+        "reset_core", "reset_pix": begin
+          action = '{test_case.events[i].cycle, test_case.events[i].kind, 0};
+          at = actions.size();
+          while (at > 0 && actions[at - 1].cycle > action.cycle) at--;
+          actions.insert(at, action);
+          action = '{test_case.events[i].cycle + test_case.events[i].argument, test_case.events[i].kind, 1};
+        end
+        "pix_period": action = '{test_case.events[i].cycle, "pix_period", test_case.events[i].argument};
+        "reset_axi": continue;
+        default: fail({"event kind the bench does not know: ", test_case.events[i].kind});
+      endcase
+      at = actions.size();
+      while (at > 0 && actions[at - 1].cycle > action.cycle) at--;
+      actions.insert(at, action);
+    end
+
+    foreach (actions[i]) begin
+      wait_cycle(actions[i].cycle);
+      case (actions[i].pin)
+        "reset_core": rst_core_n = actions[i].value[0];
+        "reset_pix": rst_pix_n = actions[i].value[0];
+        default: clocks.set_pix_period_ps(actions[i].value);
       endcase
     end
   end

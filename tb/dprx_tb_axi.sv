@@ -148,15 +148,53 @@ module dprx_tb_axi (
                      address, what, data, expected, mask));
   endtask
 
-  // A write and a read presented together; same_edge tells whether both were taken at one edge
+  // A write and a read presented together; same_edge tells whether both were taken at one edge.
+  // Both channels are served from this one loop rather than a fork, which keeps the sign-off
+  // build's splitting of long processes away from fork bookkeeping.
   task automatic write_and_read(input logic [11:0] address, input logic [31:0] data,
                                 output logic [31:0] read_data, output bit same_edge);
-    logic [31:0] value;
-    fork
-      write(address, data);
-      read(address, value);
-    join
-    read_data = value;
+    bit write_taken;
+    bit read_taken;
+    bit write_done;
+    bit read_done;
+    int waited;
+
+    write_taken = 0;
+    read_taken = 0;
+    write_done = 0;
+    read_done = 0;
+    #(OUTPUT_DELAY);
+    axi_awaddr = address;
+    axi_wdata = data;
+    axi_wstrb = 4'hF;
+    axi_awvalid = 1'b1;
+    axi_wvalid = 1'b1;
+    axi_araddr = address;
+    axi_arvalid = 1'b1;
+    waited = 0;
+    while (!(write_done && read_done)) begin
+      @(posedge clk_axi);
+      if (++waited > HANDSHAKE_LIMIT) fail($sformatf("AXI write and read of 0x%03h did not complete", address));
+      if (write_taken && axi_bvalid && axi_bready) write_done = 1;
+      if (read_taken && axi_rvalid && axi_rready) begin
+        read_done = 1;
+        read_data = axi_rdata;
+      end
+      if (!write_taken && axi_awvalid && axi_awready && axi_wready) begin
+        write_taken = 1;
+        write_accept_edge = edge_index;
+      end
+      if (!read_taken && axi_arvalid && axi_arready) begin
+        read_taken = 1;
+        read_accept_edge = edge_index;
+      end
+      #(OUTPUT_DELAY);
+      axi_awvalid = !write_taken;
+      axi_wvalid = !write_taken;
+      axi_arvalid = !read_taken;
+      axi_bready = write_taken && !write_done;
+      axi_rready = read_taken && !read_done;
+    end
     same_edge = (write_accept_edge == read_accept_edge);
   endtask
 
