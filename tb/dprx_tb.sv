@@ -301,12 +301,11 @@ module dprx_tb;
   // only when the frames after it are exempt.
   bit     checking_on = 0;
   int     position [MAX_PIPES];
-  bit     hunting [MAX_PIPES];
   bit     require_sof [MAX_PIPES];
   int     frames_done [MAX_PIPES];
   int     dropped_groups [MAX_PIPES];
   int     disabled_edges [MAX_PIPES];
-  logic [8:0] valid_history [MAX_PIPES];
+  logic [7:0] valid_history [MAX_PIPES];
   int     core_reset_edges = 0;
   int     pix_reset_edges = 0;
   longint last_output_edge = 0;
@@ -321,6 +320,7 @@ module dprx_tb;
   int     window_last = 0;
 
   function automatic bit after_gap(int p, int index);
+    if (group_count[p] == 0) return test_case.is_exempt(p, 0);
     if (index >= group_count[p]) return test_case.is_exempt(p, int'(frame_of(p, group_count[p] - 1)) + 1);
     if (index == 0) return frame_of(p, 0) != 0;
     return starts_frame(p, index) && frame_of(p, index) != frame_of(p, index - 1) + 16'd1;
@@ -336,14 +336,12 @@ module dprx_tb;
     if (group[145]) require_sof[p] = 0;
 
     if (position[p] < group_count[p] && group == group_of(p, position[p])) begin
-      hunting[p] = 0;
       position[p]++;
       if (position[p] == group_count[p] || starts_frame(p, position[p])) frames_done[p]++;
       return;
     end
 
     if (after_gap(p, position[p])) begin
-      hunting[p] = 1;
       dropped_groups[p]++;
       return;
     end
@@ -375,7 +373,7 @@ module dprx_tb;
         // A flush must have stopped the pipe by QUIET_GRACE pixel clocks after a core reset or a
         // disable, so its next output must start a frame.
         if (core_reset_edges >= QUIET_GRACE || pix_reset_edges >= 3 || disabled_edges[p] >= QUIET_GRACE) require_sof[p] = 1;
-        valid_history[p] <= {valid_history[p][7:0], pix_valid[p]};
+        valid_history[p] <= {valid_history[p][6:0], pix_valid[p]};
 
         if (!pix_valid[p]) begin
           if (data != '0 || pix_sof[p] || pix_eol[p])
@@ -385,7 +383,7 @@ module dprx_tb;
           if (p >= pipes) fail($sformatf("pipe %0d: pix_valid on a pipe the design does not have", p));
           if (pix_reset_edges >= 3) fail($sformatf("pipe %0d: pix_valid during rst_pix_n", p));
           if (disabled_edges[p] >= QUIET_GRACE) fail($sformatf("pipe %0d: pix_valid while the pipe is disabled", p));
-          if (shadow_pipe_ctrl[p][2:1] == 2'd3 && &valid_history[p][7:0])
+          if (shadow_pipe_ctrl[p][2:1] == 2'd3 && &valid_history[p])
             fail($sformatf("pipe %0d: pix_valid high on 9 clocks in a row at 12 bits per component", p));
           check_group(p, {pix_sof[p], pix_eol[p], data});
           if (stim_line >= window_first && stim_line < window_last) begin
@@ -723,7 +721,6 @@ module dprx_tb;
     clear_shadow();
     note_enables();
     for (int p = 0; p < MAX_PIPES; p++) begin
-      hunting[p] = 0;
       require_sof[p] = 1;
       position[p] = 0;
       frames_done[p] = 0;
