@@ -395,6 +395,36 @@ module dprx_tb;
     end
   end
 
+  // Output registers
+  // Pixel outputs may change only on a rising edge of clk_pix, and AXI outputs only on a
+  // rising edge of clk_axi or with rst_axi_n. Each is compared just after the falling edge
+  // with its value just after the rising edge.
+  logic [144*MAX_PIPES+3*MAX_PIPES-1:0] pixel_outputs;
+  logic [41:0]                          axi_outputs;
+
+  always @(posedge clk_pix) begin
+    #0.01;
+    pixel_outputs = {pix_data, pix_valid, pix_sof, pix_eol};
+  end
+
+  always @(negedge clk_pix) begin
+    #0.01;
+    if (checking_on && rst_pix_n && {pix_data, pix_valid, pix_sof, pix_eol} !== pixel_outputs)
+      fail("pixel outputs changed on a falling edge of clk_pix");
+  end
+
+  always @(posedge clk_axi) begin
+    #0.01;
+    axi_outputs = {axi_awready, axi_wready, axi_bresp, axi_bvalid, axi_arready, axi_rdata, axi_rresp, axi_rvalid, irq};
+  end
+
+  always @(negedge clk_axi) begin
+    #0.01;
+    if (checking_on && rst_axi_n
+        && {axi_awready, axi_wready, axi_bresp, axi_bvalid, axi_arready, axi_rdata, axi_rresp, axi_rvalid, irq} !== axi_outputs)
+      fail("AXI outputs or irq changed away from a rising edge of clk_axi");
+  end
+
   function automatic bit pipe_finished(int p);
     return position[p] == group_count[p];
   endfunction
@@ -467,6 +497,8 @@ module dprx_tb;
     return p < pipes && group_count[p] == 0 && !shadow_pipe_ctrl[p][0];
   endfunction
 
+  logic [31:0] size_patterns [4] = '{32'h1FFF_1FFF, 32'h0AAA_1555, 32'h1555_0AAA, 32'h0000_0000};
+
   // Writes go only where they cannot disturb the streams: the shadow table with the value it
   // already holds, and the registers of pipes that the case leaves idle.
   task automatic background_access();
@@ -490,7 +522,7 @@ module dprx_tb;
           axi.check(PIPE_SIZE + 12'(16 * p), 32'h0, '1, "of an absent pipe");
         end else if (pipe_unused(p)) begin
           data = shadow_pipe_size[p];
-          register_write(PIPE_SIZE + 12'(16 * p), 32'h0ABC_1234 ^ background_step);
+          register_write(PIPE_SIZE + 12'(16 * p), size_patterns[(background_step / 6) % 4]);
           axi.check(PIPE_SIZE + 12'(16 * p), shadow_pipe_size[p], '1, "of an idle pipe");
           register_write(PIPE_SIZE + 12'(16 * p), data);
           data = shadow_pipe_ctrl[p];
@@ -778,6 +810,7 @@ module dprx_tb;
       end
     end
 
+    $display("%0d background register accesses during the stimulus", background_step);
     check_expected_registers();
     check_frames();
     check_register_rules();
