@@ -524,6 +524,8 @@ module dprx_tb;
           data = shadow_pipe_size[p];
           register_write(PIPE_SIZE + 12'(16 * p), size_patterns[(background_step / 6) % 4]);
           axi.check(PIPE_SIZE + 12'(16 * p), shadow_pipe_size[p], '1, "of an idle pipe");
+          register_write(PIPE_SIZE + 12'(16 * p), ~shadow_pipe_size[p], (background_step / 12 % 2 == 0) ? 4'b0101 : 4'b1010);
+          axi.check(PIPE_SIZE + 12'(16 * p), shadow_pipe_size[p], '1, "of an idle pipe after a write of some bytes");
           register_write(PIPE_SIZE + 12'(16 * p), data);
           data = shadow_pipe_ctrl[p];
           register_write(PIPE_CTRL + 12'(16 * p), 32'h6);
