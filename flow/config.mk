@@ -13,8 +13,10 @@ export CORNER = WC
 export ABC_CLOCK_PERIOD_IN_PS = 888.8
 
 # The stock adder map (FAx1, HAxp5) and the yosys-internal ABC pass gave logic too slow for
-# this clock at this size. LVT comes first, so flops and clock buffers are LVT.
-export ASAP7_USE_VT = LVT RVT SLVT
+# this clock at this size. LVT comes first, so flops and clock buffers are LVT. SLVT is
+# left to timing repair: mapped freely, ABC made 40% of the cells SLVT, against a limit
+# of 28%.
+export ASAP7_USE_VT = LVT RVT
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ABC_AREA = 0

@@ -14,6 +14,7 @@ optimize_mirroring
 check_placement -verbose
 global_connect
 
+functional_mode
 estimate_parasitics -placement
 source $root_dir/scripts/report_timing.tcl
 save_stage detail_place

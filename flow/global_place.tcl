@@ -7,6 +7,7 @@ remove_buffers
 
 global_placement -density $place_density -timing_driven -routability_driven
 
+global_connect
 estimate_parasitics -placement
 report_design_area
 report_worst_slack -max

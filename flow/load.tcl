@@ -20,6 +20,7 @@ proc read_kit_lefs {} {
 # Slow corner only: placement is judged where setup closes.
 proc read_slow_libraries {} {
   global platform_dir macro_masters threshold_flavours
+  source $platform_dir/liberty_suppressions.tcl
   foreach flavour $threshold_flavours {
     foreach lib [glob $platform_dir/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_${flavour}_SS_nldm_*.lib*] {
       read_liberty $lib
@@ -39,14 +40,22 @@ proc set_wire_parasitics {} {
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.4e-01
 }
 
+# Repair runs with scan_en free. Held at 0, its net would be left as one unbuffered tree to
+# every SE pin, and the shift paths into SI would go untimed.
 proc open_stage {odb} {
   global flow_dir root_dir dont_use_cells signal_layers clock_layers
   read_slow_libraries
   read_db $flow_dir/$odb
   read_sdc $root_dir/constraints/dprx_func.sdc
+  unset_case_analysis [get_ports scan_en]
   set_wire_parasitics
   set_dont_use $dont_use_cells
   set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+}
+
+# Back to the functional constraints as written, for reports
+proc functional_mode {} {
+  set_case_analysis 0 [get_ports scan_en]
 }
 
 proc save_stage {name} {

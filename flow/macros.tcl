@@ -15,12 +15,17 @@ proc snap {value step} {
   return [expr {ceil($value / $step - 1e-6) * $step}]
 }
 
+# Instances of a master in name order, which is lane or pipe order with the two macros of
+# a lane or pipe next to each other (g_lane[0]...g_ram[0], g_lane[0]...g_ram[1], ...).
 proc macros_of {master} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] eq $master} {
       lappend found [$inst getName]
     }
+  }
+  if {[llength $found] % 2} {
+    error "$master has [llength $found] instances, which do not form pairs"
   }
   return [lsort -dictionary $found]
 }

@@ -11,8 +11,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch $rail_pitch -offset 0 -followpins
-foreach {layer strap spacing offset} [list M5 $m5_strap 0.072 0.3 M6 $m6_strap 0.096 0.513 M7 $m7_strap 0.096 2.0 \
-                                            M8 $m8_strap 1.2 2.0 M9 $m9_strap 1.2 4.0] {
+add_pdn_ring -grid core -layers {M5 M6} -widths {0.504 0.544} -spacings {0.096 0.096} -core_offsets {0.504 0.504}
+foreach {layer strap spacing offset} [list M5 $m5_strap 0.072 0.3 M6 $m6_strap 0.096 0.513] {
+  lassign $strap width pitch
+  add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset -extend_to_core_ring
+}
+foreach {layer strap spacing offset} [list M7 $m7_strap 0.096 2.0 M8 $m8_strap 1.2 2.0 M9 $m9_strap 1.2 4.0] {
   lassign $strap width pitch
   add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
 }

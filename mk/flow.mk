@@ -38,7 +38,7 @@ $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/synth.key
 
 # Own stages: name, the key and result of the stage before it, and extra inputs
 define stage
-$(FLOW_DIR)/$(1).key: FORCE
+$(FLOW_DIR)/$(1).key: $(FLOW_DIR)/$(2) FORCE
 	@scripts/flow_key.sh $$@ flow/$(1).tcl $(STAGE_COMMON) $(4) $(FLOW_DIR)/$(2)
 
 $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).key | $(FLOW_DIR)/$(3)
@@ -59,8 +59,12 @@ $(eval $(call stage,detail_place,scan_stitch.key,scan_stitch.odb,scripts/report_
 # CI: through global placement, with the constraints, macros and supplies checked, then the
 # sign-off command's early checks on the placed database
 flow-ci: $(FLOW_DIR)/global_place.odb ## flow through global placement with its checks
-	set -o pipefail; FLOW_DIR=$(FLOW_DIR) FLOW_STAGE=ci CHECK_DB=$(FLOW_DIR)/global_place.odb \
-	  $(OPENROAD) scripts/flow_ci.tcl 2>&1 | tee $(FLOW_DIR)/logs/flow_ci.log
+	for mode in func shift; do \
+	  FLOW_DIR=$(FLOW_DIR) CHECK_MODE=$$mode CHECK_DB=$(FLOW_DIR)/global_place.odb \
+	    $(OPENROAD) scripts/flow_ci.tcl > $(FLOW_DIR)/logs/flow_ci_$$mode.log 2>&1 || \
+	    { grep -E '^FAIL|^flow_ci|^Error' $(FLOW_DIR)/logs/flow_ci_$$mode.log; exit 1; }; \
+	  tail -1 $(FLOW_DIR)/logs/flow_ci_$$mode.log; \
+	done
 	signoff run signoff/dprx.toml --early $(FLOW_DIR)/global_place.odb --out $(FLOW_DIR)/early
 
 # Floorplan and scan targets on the placed design
