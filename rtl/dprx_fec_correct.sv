@@ -7,45 +7,48 @@ module dprx_fec_correct
   input  error_t [1:0]   error_b,
   input  logic [4:0]     beat,
   input  logic [4:0]     previous_beat,
-  input  logic [3:0][4:0] beat_phase,
+  input  logic [19:0]    beat_phase,
   input  logic [127:0]   data_in,
   output logic [127:0]   data_out
 );
 
-  error_t [1:0][1:0]           error;
-  logic [1:0][SLOTS-1:0][9:0]  slot_value;
-  logic [127:0]                mask;
+  // Value of slot s of codeword c in bits 70c+10s+9 to 70c+10s
+  logic [2*SLOTS*SYMBOL_BITS-1:0] slot_value;
+  logic [127:0]                   mask;
 
-  assign error = {error_b, error_a};
-
-  // Error values by codeword and slot
+  // Error values by slot
   // A straddling symbol returns as slot 0 of the beat after its own.
 
-  always_comb begin
-    slot_value = '0;
-    for (int codeword = 0; codeword < 2; codeword++) begin
-      for (int index = 0; index < 2; index++) begin
-        automatic error_t item = error[codeword][index];
-        for (int slot = 0; slot < SLOTS; slot++) begin
-          if (item.enable && item.beat == beat && item.slot == 3'(slot)) begin
-            slot_value[codeword][slot] |= item.value;
-          end
-        end
-        if (item.enable && item.straddle && item.beat == previous_beat) begin
-          slot_value[codeword][0] |= item.value;
-        end
+  // The beats are arguments, not read from the ports, so that a continuous assignment
+  // of the result is sensitive to them in every simulator.
+  function automatic logic [SLOTS*SYMBOL_BITS-1:0] place(input error_t error, input logic [4:0] this_beat,
+                                                         input logic [4:0] last_beat);
+    logic [SLOTS*SYMBOL_BITS-1:0] values;
+    values = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (error.enable && error.beat == this_beat && error.slot == 3'(slot)) begin
+        values[SYMBOL_BITS*slot +: SYMBOL_BITS] = error.value;
       end
     end
-  end
+    if (error.enable && error.straddle && error.beat == last_beat) begin
+      values[SYMBOL_BITS-1:0] |= error.value;
+    end
+    return values;
+  endfunction
+
+  assign slot_value = {place(error_b[1], beat, previous_beat) | place(error_b[0], beat, previous_beat),
+                       place(error_a[1], beat, previous_beat) | place(error_a[0], beat, previous_beat)};
 
   // Slot values to beat bits
+  // Bits 5k+4 to 5k of beat_phase are a copy of the phase for mask bits 32k+31 to 32k.
 
   always_comb begin
     mask = '0;
     for (int phase = 0; phase < PHASES; phase++) begin
       for (int beat_bit = 0; beat_bit < BEAT_BITS; beat_bit++) begin
-        mask[beat_bit] |= beat_phase[beat_bit / 32][phase]
-          & slot_value[bit_codeword(phase, beat_bit)][bit_slot(phase, beat_bit)][bit_in_symbol(phase, beat_bit)];
+        mask[beat_bit] |= beat_phase[5*(beat_bit/32)+phase]
+          & slot_value[SLOTS*SYMBOL_BITS*bit_codeword(phase, beat_bit)
+                       + SYMBOL_BITS*bit_slot(phase, beat_bit) + bit_in_symbol(phase, beat_bit)];
       end
     end
   end

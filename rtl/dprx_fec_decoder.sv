@@ -29,52 +29,63 @@ module dprx_fec_decoder
   localparam logic [4:0] LAST_DATA_BEAT = 5'd29;
 
   // Input station
-  // The station also marks a parity beat as it arrives, so that the syndrome outputs
-  // and the solvers are enabled straight from a flip-flop.
+  // The station also decodes a beat as it arrives, so that the parity beat's enables
+  // and the buffer write come straight from flip-flops.
 
   logic         station_valid;
   logic         station_control;
   logic         station_parity;
+  logic         station_write;
+  logic [5:0]   station_address;
   logic [127:0] station_data;
   logic         synced;
   logic         synced_next;
   logic [4:0]   write_beat;
   logic [4:0]   write_beat_next;
+  logic         write_half;
+  logic         write_half_next;
+  logic         arriving;
+
+  assign arriving = beat_valid && !beat_control && synced_next;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       station_valid <= 1'b0;
       station_control <= 1'b0;
       station_parity <= 1'b0;
+      station_write <= 1'b0;
     end else begin
       station_valid <= beat_valid;
       station_control <= beat_control;
-      station_parity <= beat_valid && !beat_control && synced_next && (write_beat_next == PARITY_BEAT);
+      station_parity <= arriving && (write_beat_next == PARITY_BEAT);
+      station_write <= arriving && (write_beat_next != PARITY_BEAT);
     end
   end
 
   always_ff @(posedge clk) begin
     station_data <= beat_data;
+    station_address <= write_half_next ? 6'(write_beat_next) + 6'd30 : 6'(write_beat_next);
   end
 
   // Frame counting
 
-  logic       first_pending;
-  logic       write_half;
-  logic       data_beat;
-  logic       frame_first;
-  logic       frame_half;
+  logic first_pending;
+  logic data_beat;
+  logic frame_first;
+  logic frame_half;
 
   assign data_beat = station_valid && !station_control && synced;
 
   always_comb begin
     synced_next = synced;
     write_beat_next = write_beat;
+    write_half_next = write_half;
     if (station_valid && station_control) begin
       synced_next = 1'b1;
       write_beat_next = '0;
     end else if (station_parity) begin
       write_beat_next = '0;
+      write_half_next = !write_half;
     end else if (data_beat) begin
       write_beat_next = write_beat + 5'd1;
     end
@@ -84,23 +95,23 @@ module dprx_fec_decoder
     if (reset) begin
       synced <= 1'b0;
       write_beat <= '0;
+      write_half <= 1'b0;
     end else begin
       synced <= synced_next;
       write_beat <= write_beat_next;
+      write_half <= write_half_next;
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       first_pending <= 1'b0;
-      write_half <= 1'b0;
       frame_first <= 1'b0;
       frame_half <= 1'b0;
     end else if (station_valid && station_control) begin
       first_pending <= 1'b1;
     end else if (station_parity) begin
       first_pending <= 1'b0;
-      write_half <= !write_half;
       frame_first <= first_pending;
       frame_half <= write_half;
     end
@@ -119,15 +130,15 @@ module dprx_fec_decoder
   error_t [1:0]    error_b;
 
   dprx_fec_syndrome u_syndrome (
-    .clk          (clk),
-    .reset        (reset),
-    .restart      (station_valid && station_control),
-    .beat_valid   (station_valid),
-    .beat_advance (data_beat),
-    .beat_close   (station_parity),
-    .beat_data    (station_data),
-    .syndrome_a   (syndrome_a),
-    .syndrome_b   (syndrome_b)
+    .clk           (clk),
+    .reset         (reset),
+    .beat_arriving (beat_valid),
+    .restart       (station_valid && station_control),
+    .beat_advance  (data_beat),
+    .beat_close    (station_parity),
+    .beat_data     (station_data),
+    .syndrome_a    (syndrome_a),
+    .syndrome_b    (syndrome_b)
   );
 
   always_ff @(posedge clk) begin
@@ -179,18 +190,16 @@ module dprx_fec_decoder
 
   // Frame buffer
 
-  logic [5:0]   write_address;
   logic [5:0]   read_address;
   logic [127:0] read_data;
 
-  assign write_address = write_half ? 6'(write_beat) + 6'd30 : 6'(write_beat);
   assign read_address = read_half ? 6'(read_beat) + 6'd30 : 6'(read_beat);
 
   dprx_rf_64x64 u_buffer_low (
     .wclk  (clk),
     .rclk  (clk),
-    .we    (data_beat && write_beat != PARITY_BEAT),
-    .waddr (write_address),
+    .we    (station_write),
+    .waddr (station_address),
     .wdata (station_data[63:0]),
     .re    (reading),
     .raddr (read_address),
@@ -200,8 +209,8 @@ module dprx_fec_decoder
   dprx_rf_64x64 u_buffer_high (
     .wclk  (clk),
     .rclk  (clk),
-    .we    (data_beat && write_beat != PARITY_BEAT),
-    .waddr (write_address),
+    .we    (station_write),
+    .waddr (station_address),
     .wdata (station_data[127:64]),
     .re    (reading),
     .raddr (read_address),
@@ -214,7 +223,7 @@ module dprx_fec_decoder
   logic           correct_first;
   logic [4:0]     correct_beat;
   logic [4:0]     correct_previous;
-  logic [3:0][4:0] correct_phase;
+  logic [19:0]    correct_phase;
   logic [127:0]   corrected_data;
 
   always_ff @(posedge clk) begin
@@ -240,7 +249,7 @@ module dprx_fec_decoder
       correct_phase <= {4{5'b00001}};
     end else if (reading) begin
       for (int copy = 0; copy < 4; copy++) begin
-        correct_phase[copy] <= (read_beat == '0) ? 5'b00001 : {correct_phase[copy][3:0], correct_phase[copy][4]};
+        correct_phase[5*copy +: 5] <= (read_beat == '0) ? 5'b00001 : {correct_phase[5*copy +: 4], correct_phase[5*copy+4]};
       end
     end
   end

@@ -65,12 +65,12 @@ package dprx_fec_pkg;
     return square;
   endfunction
 
-  function automatic logic [9:0] gf_linear(input logic [9:0][9:0] columns, input logic [9:0] value);
+  function automatic logic [9:0] gf_linear(input logic [99:0] columns, input logic [9:0] value);
     logic [9:0] image;
     image = '0;
     for (int bit_index = 0; bit_index < SYMBOL_BITS; bit_index++) begin
       if (value[bit_index]) begin
-        image ^= columns[bit_index];
+        image ^= columns[SYMBOL_BITS*bit_index +: SYMBOL_BITS];
       end
     end
     return image;
@@ -102,6 +102,11 @@ package dprx_fec_pkg;
 
   function automatic int pairs_in_beat(input int phase);
     return (BEAT_BITS + carry_bits(phase)) / (2 * SYMBOL_BITS);
+  endfunction
+
+  // Carry and beat bits of a phase start at window bit 20 for six pairs and at 0 for seven
+  function automatic int window_source(input int phase, input int window_bit);
+    return window_bit - 2 * SYMBOL_BITS * (SLOTS - pairs_in_beat(phase));
   endfunction
 
   // A slot numbers the symbols of one codeword that touch a beat, from 0 for the one

@@ -35,15 +35,15 @@ module dprx_fec_solver
 
   // Stage 1: products of syndromes
   // Inverses are taken in GF((2^5)^2), where they are far smaller than a table. The
-  // second inverter takes S0 for a single error and N1 otherwise, because a single
-  // error needs no N1 inverse (N1 must be zero).
+  // first inverter takes S0 for a single error and D otherwise, so that L1 is one
+  // product either way.
 
   logic [9:0] d;
   logic [9:0] n1;
   logic       d_zero;
   logic [9:0] s1_d;
-  logic [9:0] s1_d_tower;
-  logic [9:0] s1_inverse_tower;
+  logic [9:0] s1_divisor_tower;
+  logic [9:0] s1_n1_tower;
   logic [9:0] s1_n1;
   logic [9:0] s1_n2;
   logic [9:0] s1_s0;
@@ -58,8 +58,8 @@ module dprx_fec_solver
 
   always_ff @(posedge clk) begin
     s1_d <= d;
-    s1_d_tower <= gf_linear(TOWER_FORWARD, d);
-    s1_inverse_tower <= d_zero ? gf_linear(TOWER_FORWARD, syndrome[0]) : gf_linear(TOWER_FORWARD, n1);
+    s1_divisor_tower <= d_zero ? gf_linear(TOWER_FORWARD, syndrome[0]) : gf_linear(TOWER_FORWARD, d);
+    s1_n1_tower <= gf_linear(TOWER_FORWARD, n1);
     s1_n1 <= n1;
     s1_n2 <= gf_mul(syndrome[1], syndrome[3]) ^ gf_square(syndrome[2]);
     s1_s0 <= syndrome[0];
@@ -71,26 +71,24 @@ module dprx_fec_solver
 
   // Stage 2: inverses, still in the tower basis
 
-  logic [9:0] s2_d_inverse;
-  logic [9:0] s2_inverse;
+  logic [9:0] s2_divisor_inverse;
+  logic [9:0] s2_n1_inverse;
   logic [9:0] s2_p;
   logic [9:0] s2_q;
-  logic [9:0] s2_n1;
+  logic [9:0] s2_dividend;
   logic [9:0] s2_s0;
-  logic [9:0] s2_s1;
   logic       s2_all_zero;
   logic       s2_pair_nonzero;
   logic       s2_single;
   logic       s2_n1_zero;
 
   always_ff @(posedge clk) begin
-    s2_d_inverse <= tower_inverse(s1_d_tower);
-    s2_inverse <= tower_inverse(s1_inverse_tower);
+    s2_divisor_inverse <= tower_inverse(s1_divisor_tower);
+    s2_n1_inverse <= tower_inverse(s1_n1_tower);
     s2_p <= gf_mul(s1_n2, s1_d);
     s2_q <= gf_mul(s1_s1, s1_d);
-    s2_n1 <= s1_n1;
+    s2_dividend <= s1_single ? s1_s1 : s1_n1;
     s2_s0 <= s1_s0;
-    s2_s1 <= s1_s1;
     s2_all_zero <= s1_all_zero;
     s2_pair_nonzero <= s1_pair_nonzero;
     s2_single <= s1_single;
@@ -99,8 +97,7 @@ module dprx_fec_solver
 
   // Stage 3: L1, c and S1 / L1
 
-  logic [9:0] inverse;
-  logic [9:0] d_inverse;
+  logic [9:0] n1_inverse;
   logic [9:0] s3_l1;
   logic [9:0] s3_c;
   logic [9:0] s3_q;
@@ -110,13 +107,12 @@ module dprx_fec_solver
   logic       s3_single;
   logic       s3_n1_zero;
 
-  assign inverse = gf_linear(TOWER_BACKWARD, s2_inverse);
-  assign d_inverse = gf_linear(TOWER_BACKWARD, s2_d_inverse);
+  assign n1_inverse = gf_linear(TOWER_BACKWARD, s2_n1_inverse);
 
   always_ff @(posedge clk) begin
-    s3_l1 <= gf_mul(s2_single ? s2_s1 : s2_n1, s2_single ? inverse : d_inverse);
-    s3_c <= s2_single ? 10'h000 : gf_mul(s2_p, gf_square(inverse));
-    s3_q <= s2_single ? s2_s0 : gf_mul(s2_q, inverse);
+    s3_l1 <= gf_mul(s2_dividend, gf_linear(TOWER_BACKWARD, s2_divisor_inverse));
+    s3_c <= s2_single ? 10'h000 : gf_mul(s2_p, gf_square(n1_inverse));
+    s3_q <= s2_single ? s2_s0 : gf_mul(s2_q, n1_inverse);
     s3_s0 <= s2_s0;
     s3_all_zero <= s2_all_zero;
     s3_pair_nonzero <= s2_pair_nonzero;
@@ -171,8 +167,8 @@ module dprx_fec_solver
   always_ff @(posedge clk) begin
     corrected <= !s4_all_zero && accept;
     failed <= !s4_all_zero && !accept;
-    error[0] <= '{!s4_all_zero && accept && !s4_single && place_1.hit, s4_y1, place_1.beat, place_1.slot, place_1.straddle};
-    error[1] <= '{!s4_all_zero && accept && place_2.hit, s4_y2, place_2.beat, place_2.slot, place_2.straddle};
+    error[0] <= {!s4_all_zero && accept && !s4_single && place_1.hit, s4_y1, place_1.beat, place_1.slot, place_1.straddle};
+    error[1] <= {!s4_all_zero && accept && place_2.hit, s4_y2, place_2.beat, place_2.slot, place_2.straddle};
   end
 
 endmodule

@@ -216,7 +216,7 @@ def emit_package(path):
         assert tower_inverse(c, forward, backward) == inverse[c]
 
     def matrix(name, matrix_columns):
-        add(f"  localparam logic [9:0][9:0] {name} = {{")
+        add(f"  localparam logic [99:0] {name} = {{")
         add(",\n".join(f"    10'h{column:03x}" for column in reversed(matrix_columns)))
         add("  };")
         add("")
@@ -231,7 +231,7 @@ def emit_package(path):
     add("")
     add(f"  localparam logic [9:0] TRACE_MASK = 10'h{trace_mask:03x};")
     add("")
-    add("  // Columns: entry k is the image of input bit k")
+    add("  // Matrices by columns: bits 10k+9 to 10k are the image of input bit k")
     matrix("QUADRATIC_SOLUTION", columns)
     matrix("TOWER_FORWARD", forward)
     matrix("TOWER_BACKWARD", backward)
@@ -253,7 +253,7 @@ def emit_package(path):
             hit = int(position < DATA_SYMBOLS)
             if not hit:
                 beat, slot, straddle = 0, 0, False
-            add(f"      10'h{value:03x}: return '{{1'b1, 1'b{hit}, 5'd{beat}, 3'd{slot}, 1'b{int(straddle)}}};")
+            add(f"      10'h{value:03x}: return {{1'b1, 1'b{hit}, 5'd{beat}, 3'd{slot}, 1'b{int(straddle)}}};")
         add("      default: return '0;")
         add("    endcase")
         add("  endfunction")

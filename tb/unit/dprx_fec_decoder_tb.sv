@@ -144,12 +144,12 @@ module dprx_fec_decoder_tb;
 
   // Reference decoder, written from the decision rules with a search for the roots
 
-  typedef struct {
+  class decision_t;
     int status;
     int count;
     int position [2];
     int value [2];
-  } decision_t;
+  endclass
 
   localparam int STATUS_CLEAN = 0;
   localparam int STATUS_CORRECTED = 1;
@@ -171,6 +171,7 @@ module dprx_fec_decoder_tb;
     int roots [$];
     int x;
     int y1;
+    decision = new;
     decision.status = STATUS_FAILED;
     decision.count = 0;
     for (int j = 0; j < 4; j++) begin
@@ -400,14 +401,16 @@ module dprx_fec_decoder_tb;
   // Error patterns
 
   function automatic frame_t add_symbol_errors(frame_t frame, int codeword, int count);
-    int positions [$];
+    bit taken [CODE_LENGTH];
     int position;
-    while (positions.size() < count) begin
-      position = $urandom % CODE_LENGTH;
-      if (!(position inside {positions})) begin
-        positions.push_back(position);
-        frame = put_symbol(frame, codeword, position, get_symbol(frame, codeword, position) ^ (1 + $urandom % 1023));
-      end
+    int value;
+    for (int added = 0; added < count; added++) begin
+      do begin
+        position = $urandom % CODE_LENGTH;
+      end while (taken[position]);
+      taken[position] = 1'b1;
+      value = 1 + $urandom % 1023;
+      frame = put_symbol(frame, codeword, position, get_symbol(frame, codeword, position) ^ value);
     end
     return frame;
   endfunction
