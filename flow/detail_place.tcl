@@ -2,9 +2,14 @@
 source [file dirname [info script]]/load.tcl
 open_stage scan_stitch.odb
 
+# test_mode is 0 in the functional constraints, and the repair commands leave a constant net
+# alone. Free it for the electrical repair only, so that its net to the clock gates and
+# reset bypasses is buffered, and hold it again before timing repair.
 estimate_parasitics -placement
+unset_case_analysis [get_ports test_mode]
 buffer_ports
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 detailed_placement
 
 estimate_parasitics -placement

@@ -34,6 +34,12 @@ utl::teeStringBegin
 check_setup -verbose -unconstrained_endpoints -generated_clocks -no_clock -loops
 set messages [utl::teeStringEnd]
 # Scan inputs are not stitched until after global placement.
+set loose_inputs {}
+foreach pin [get_pins -quiet */SI] {
+  if {[get_nets -quiet -of_objects $pin] in {"" NULL}} {
+    dict set loose_inputs [get_full_name $pin] 1
+  }
+}
 set open_here {}
 set unstitched 0
 set kind ""
@@ -45,8 +51,7 @@ foreach line [split $messages \n] {
   }
   if {$kind ne "" && [regexp {^  (\S+)$} $line -> name]} {
     if {$kind eq "unconstrained endpoint"} {
-      set pin [get_pins -quiet $name]
-      if {[string match */SI $name] && $pin ne "" && [get_nets -quiet -of_objects $pin] eq ""} {
+      if {[dict exists $loose_inputs $name]} {
         incr unstitched
       } else {
         lappend open_here $name

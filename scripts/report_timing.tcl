@@ -31,8 +31,12 @@ set core_area [expr {[[$block getCoreArea] dx] * [[$block getCoreArea] dy] / pow
 set cell_area 0.0
 set macro_area 0.0
 set cells 0
+set flavours {L 0 R 0 SL 0}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavour]} {
+    dict incr flavours $flavour
+  }
   set area [expr {[$master getWidth] * [$master getHeight] / pow([$block getDbUnitsPerMicron], 2)}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
@@ -48,6 +52,8 @@ puts $out [join $summary \n]
 puts $out ""
 puts $out [format "cells %d, cell area %.0f um2, macro area %.0f um2, core %.0f um2, utilisation %.1f%%" \
   $cells $cell_area $macro_area $core_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+puts $out [format "Vt mix: LVT %d, RVT %d, SLVT %d (%.1f%% of cells)" [dict get $flavours L] [dict get $flavours R] \
+  [dict get $flavours SL] [expr {100.0 * [dict get $flavours SL] / $cells}]]
 close $out
 puts [exec cat $report_dir/timing_$::env(FLOW_STAGE).txt]
 
