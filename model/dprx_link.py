@@ -138,28 +138,43 @@ def paced_duty(cycles, rate, rng, slack=3.0, eagerness=0.7):
 # streams
 
 class StreamSource:
-    """One stream's frames, fed into MTPs as their slot capacity allows."""
+    """One stream's frames, fed into MTPs as their slot capacity allows.
+
+    formats maps a frame number to the (bpc, width, height) that holds from that
+    frame on, for a pipe that is reconfigured between frames.
+    """
 
     def __init__(self, stream, bpc, width, height, frames, start_mtp=0,
-                 frame_starts=None, byte_cap=None):
+                 frame_starts=None, byte_cap=None, formats=None):
         self.stream = stream
         self.bpc = bpc
         self.width = width
         self.height = height
         self.frames = frames
-        self.frame_starts = frame_starts or {}
+        self.frame_starts = dict(frame_starts or {})
         self.start_mtp = start_mtp
         self.byte_cap = byte_cap
-        self.size = frame_size(width, height, bpc)
-        assert self.size % ENTRY_BYTES == 0
+        self.formats = {0: (bpc, width, height)}
+        self.formats.update(formats or {})
+        for format_bpc, format_width, format_height in self.formats.values():
+            assert frame_size(format_width, format_height, format_bpc) % ENTRY_BYTES == 0
         self.frame = 0
         self.data = None
         self.position = 0
         self.end_mtp = {}
         self.begin_mtp = {}
 
+    def copy(self):
+        return StreamSource(self.stream, self.bpc, self.width, self.height, self.frames,
+                            self.start_mtp, self.frame_starts, self.byte_cap, self.formats)
+
+    def format(self, frame):
+        """(bpc, width, height) of a frame."""
+        return self.formats[max(first for first in self.formats if first <= frame)]
+
     def reference(self, frame):
-        return reference_groups(self.stream, frame, self.width, self.height, self.bpc)
+        bpc, width, height = self.format(frame)
+        return reference_groups(self.stream, frame, width, height, bpc)
 
     def take(self, mtp, capacity):
         """Bytes for this MTP: (valid count, frame start, data)."""
@@ -169,7 +184,8 @@ class StreamSource:
         if self.data is None:
             if self.frame >= self.frames or mtp < self.frame_starts.get(self.frame, 0):
                 return 0, False, b""
-            self.data = pack_frame(self.stream, self.frame, self.width, self.height, self.bpc)
+            bpc, width, height = self.format(self.frame)
+            self.data = pack_frame(self.stream, self.frame, width, height, bpc)
             self.position = 0
             self.begin_mtp[self.frame] = mtp
             start = True
@@ -248,6 +264,7 @@ class Transmitter:
         self.llcp_beats = []
         self.frame_first_beat = {}
         self.frame_last_beat = {}
+        self.built = False
 
     def table_for(self, mtp):
         """Table in force for an MTP: the one set by the latest ACT in an earlier MTP."""
@@ -283,6 +300,9 @@ class Transmitter:
         return slot_data, header, table, sorted(records)
 
     def build(self):
+        if self.built:
+            return
+        self.built = True
         rng = self.rng
         for lane in range(LANES):
             for _ in range(self.preamble_blocks):

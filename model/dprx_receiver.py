@@ -3,10 +3,12 @@
 It works from the pin-level stimulus alone. Lanes and deskew are stepped per
 core cycle, so lock, alignment and deskew overflow come out as the hardware
 should see them. From the FEC decoder on, the model keeps order and content
-exactly but only estimates time, and the pipes apply flush windows that the
-case gives instead of modelling the pixel clock.
+exactly but only estimates time. The pipes apply flush windows that the case
+gives, and the pixel side is modelled only as a drain rate, which gives each
+frame's end and the peak FIFO fill.
 """
 
+from bisect import bisect_right
 from collections import deque
 
 from dprx_fec import CORRECTED, DATA_BEATS, FAILED, FRAME_BEATS, fec_decode
@@ -19,6 +21,10 @@ LOCK_BLOCKS = 16
 UNLOCK_BLOCKS = 4
 DESKEW_DEPTH = 512
 FEC_LATENCY = 10
+CORE_PERIOD_PS = 888.8
+FIFO_ENTRIES = 128
+# pixel clocks from an entry's write to its first possible read (Gray pointer sync and read)
+FIFO_SYNC_CLOCKS = 4
 BPC_OF_CODE = {code: bpc for bpc, code in BPC_CODES.items()}
 
 REG_ID = 0x000
@@ -280,9 +286,12 @@ class Pipe:
         self.index = index
         self.slots = []
         self.frames = []
+        self.written = []
 
     def run(self, windows):
         """windows: list of (first, last) core cycles in which the pipe is flushed or held."""
+        self.frames = []
+        self.written = []
         current = None
         waiting = True
         for slot in self.slots:
@@ -305,6 +314,7 @@ class Pipe:
             current["data"] += slot["data"]
             current["last"] = t
             current["arrivals"].append((t, len(current["data"])))
+            self.written.append(slot)
         for frame in self.frames:
             config = frame["config"]
             frame["groups"] = unpack_frame(bytes(frame["data"]), config["width"], config["height"],
@@ -314,7 +324,7 @@ class Pipe:
 
 
 class Receiver:
-    def __init__(self, lines, pipes=4, writes=(), events=(), pix_period_ps=1666):
+    def __init__(self, lines, pipes, writes=(), events=(), pix_period_ps=1666):
         self.lines = lines
         self.pipes = pipes
         self.writes = sorted(writes)
@@ -471,31 +481,89 @@ class Receiver:
         self.windows = self.flush_windows(extra_windows)
         for pipe in self.pipe_units:
             pipe.run(self.windows[pipe.index])
-            self.estimate_output(pipe)
+            self.drain(pipe, self.windows[pipe.index])
+        # The peak fill ignores the case's extra windows, so that a pipe that a case
+        # overflows on purpose shows a fill above the FIFO depth.
+        base = self.flush_windows()
+        self.fifo_peaks = {}
+        self.fifo_overflows = {}
+        for pipe in self.pipe_units:
+            probe = Pipe(pipe.index)
+            probe.slots = pipe.slots
+            probe.run(base[pipe.index])
+            self.fifo_peaks[pipe.index] = self.drain(probe, base[pipe.index])
+            self.fifo_overflows[pipe.index] = probe.overflow_at
 
-    def estimate_output(self, pipe):
-        """Core cycle at which each frame's last group leaves, for a pixel side that keeps up."""
-        ratio = self.pix_period_ps / 888.9
+    def pix_period_at(self, t):
+        """Pixel clock period in core cycles at core cycle t."""
+        period = self.pix_period_ps
+        for when, kind, arg in sorted(self.events):
+            if kind == "pix_period" and when <= t:
+                period = arg
+        return period / CORE_PERIOD_PS
+
+    def drain(self, pipe, windows):
+        """Pixel side of one FIFO: returns the peak fill in entries and sets each frame's done time.
+
+        The unpacker reads one entry a pixel clock at most and outputs one group a clock,
+        so a line takes max(groups, entries) clocks, and a frame start one more. An entry
+        holds a FIFO place from its first byte until its read starts.
+        """
+        entries = []
+        filled = 0
+        frame = -1
+        for slot in pipe.written:
+            t = slot["time"]
+            config = slot["config"]
+            groups = config["width"] // 4
+            line_entries = line_bytes(config["width"], config["bpc"]) // ENTRY_BYTES
+            cost = max(groups, line_entries) / line_entries
+            if slot["start"]:
+                frame += 1
+                filled = 0
+                cost_first = cost + 1
+            else:
+                cost_first = cost
+            count = len(slot["data"])
+            while count:
+                if filled == 0:
+                    entries.append(dict(occupy=t, complete=None, cost=cost_first, frame=frame))
+                    cost_first = cost
+                take = min(count, ENTRY_BYTES - filled)
+                filled += take
+                count -= take
+                if filled == ENTRY_BYTES:
+                    entries[-1]["complete"] = t
+                    filled = 0
+
         busy = 0.0
-        for frame in pipe.frames:
-            config = frame["config"]
-            groups_per_line = config["width"] // 4
-            entries_per_line = line_bytes(config["width"], config["bpc"]) // ENTRY_BYTES
-            clocks = max(groups_per_line, entries_per_line)
-            if config["bpc"] == 12:
-                clocks = max(clocks, groups_per_line * 9 / 8)
-            step = line_bytes(config["width"], config["bpc"])
-            arrivals = frame["arrivals"]
-            index = 0
-            for line in range(config["height"]):
-                need = (line + 1) * step
-                while index < len(arrivals) and arrivals[index][1] < need:
-                    index += 1
-                if index >= len(arrivals):
-                    break
-                ready = arrivals[index][0] + 12
-                busy = max(busy, ready) + clocks * ratio
-            frame["done"] = busy
+        done = {}
+        for entry in entries:
+            if entry["complete"] is None:
+                entry["read"] = float("inf")
+                continue
+            ready = entry["complete"] + FIFO_SYNC_CLOCKS * self.pix_period_at(entry["complete"])
+            start = max(busy, ready)
+            flushed = [first for first, _ in windows if entry["occupy"] < first <= start]
+            if flushed:
+                entry["read"] = min(flushed)
+                continue
+            entry["read"] = start
+            busy = start + entry["cost"] * self.pix_period_at(start)
+            done[entry["frame"]] = busy
+        for number, record in enumerate(pipe.frames):
+            record["done"] = done.get(number, record["last"])
+
+        occupied = sorted(entry["occupy"] for entry in entries)
+        reads = sorted(entry["read"] for entry in entries)
+        peak = 0
+        pipe.overflow_at = None
+        for n, t in enumerate(occupied):
+            fill = n + 1 - bisect_right(reads, t)
+            peak = max(peak, fill)
+            if fill > FIFO_ENTRIES and pipe.overflow_at is None:
+                pipe.overflow_at = t
+        return peak
 
     def run(self, extra_windows=None):
         self.run_lanes()

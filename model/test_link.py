@@ -7,7 +7,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from dprx_link import (WORD_BITS, Stimulus, StreamSource, Transmitter, block_table,
                        full_duty, words_needed)
-from dprx_receiver import Receiver
+from dprx_receiver import FIFO_ENTRIES, Pipe, Receiver
 from gen_cases import config_writes
 
 
@@ -19,7 +19,7 @@ def link(skew):
     delays = [0] + [WORD_BITS * skew] * 3
     cycles = max(words_needed(tx, d) for d in delays) + 8
     stim = Stimulus(tx, delays, [full_duty(cycles)] * 4, 4)
-    rx = Receiver(stim.lines, 4, config_writes(streams, table))
+    rx = Receiver(stim.lines, 2, config_writes(streams, table))
     rx.run()
     return tx, rx
 
@@ -50,8 +50,27 @@ def test_bad_input_is_seen():
     tx2.build()
     cycles = words_needed(tx2, 0) + 8
     stim = Stimulus(tx2, [0] * 4, [full_duty(cycles)] * 4, 4)
-    rx2 = Receiver(stim.lines, 4, rx.writes).run()
+    rx2 = Receiver(stim.lines, 2, rx.writes).run()
     assert rx2.fec_failed + rx2.fec_corrected > 0
+
+
+def fed_pipe(bpc, cycles=4000):
+    # 16 bytes every second core cycle, 120 bits a pixel clock at 1666 ps
+    pipe = Pipe(0)
+    config = dict(enable=True, bpc=bpc, width=64, height=1000)
+    for t in range(0, cycles, 2):
+        pipe.slots.append(dict(time=t, key=t, data=bytes(16), count=16, start=t == 0, config=config))
+    return pipe
+
+
+def test_fifo_drain():
+    rx = Receiver([], 2)
+    slow = fed_pipe(8)
+    slow.run([])
+    assert rx.drain(slow, []) > FIFO_ENTRIES and slow.overflow_at is not None
+    fast = fed_pipe(12)
+    fast.run([])
+    assert rx.drain(fast, []) < 8 and fast.overflow_at is None
 
 
 if __name__ == "__main__":
