@@ -7,7 +7,7 @@
 module dprx
   import dprx_pkg::*;
 #(
-  parameter int NUM_PIPES = 4
+  parameter int NUM_PIPES = 2
 ) (
   input  logic                     clk_core,
   input  logic                     clk_axi,

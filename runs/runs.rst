@@ -1,0 +1,35 @@
+Runs
+====
+
+One row per run of the implementation flow. Slack figures are at the slow corner (SS,
+0.63 V, 100 C) with 5% OCV and the specification's uncertainty, in ps. Figures that
+involve the SRAMs rest on their typical-only views and are estimates. Each run that
+decided something has a record beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - P
+     - stage reached
+     - core WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+     - record
+   * - r01
+     - 8807855
+     - 4
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 85,094
+     - 16,139
+     - ``r01_first_synthesis.rst``
