@@ -362,11 +362,11 @@ module dprx_tb;
     else core_reset_edges <= 0;
 
     if (checking_on) begin
-      if ($isunknown({pix_valid, pix_sof, pix_eol, pix_data})) fail("pixel outputs unknown after reset");
-
-      for (int p = 0; p < MAX_PIPES; p++) begin
+      // Bits above the design's own pipes are not driven, so they are not judged.
+      for (int p = 0; p < pipes; p++) begin
         logic [143:0] data;
         data = pix_data[144*p +: 144];
+        if ($isunknown({pix_valid[p], pix_sof[p], pix_eol[p], data})) fail($sformatf("pipe %0d: pixel outputs unknown after reset", p));
 
         if (pipe_enabled[p]) disabled_edges[p] <= 0;
         else if (disabled_edges[p] < 1000) disabled_edges[p] <= disabled_edges[p] + 1;
@@ -380,7 +380,6 @@ module dprx_tb;
             fail($sformatf("pipe %0d: pix_data, pix_sof or pix_eol not zero while pix_valid is low", p));
         end else begin
           last_output_edge <= pix_edges;
-          if (p >= pipes) fail($sformatf("pipe %0d: pix_valid on a pipe the design does not have", p));
           if (pix_reset_edges >= 3) fail($sformatf("pipe %0d: pix_valid during rst_pix_n", p));
           if (disabled_edges[p] >= QUIET_GRACE) fail($sformatf("pipe %0d: pix_valid while the pipe is disabled", p));
           if (shadow_pipe_ctrl[p][2:1] == 2'd3 && &valid_history[p])
@@ -402,6 +401,16 @@ module dprx_tb;
   logic [144*MAX_PIPES+3*MAX_PIPES-1:0] pixel_outputs;
   logic [41:0]                          axi_outputs;
 
+  logic [144*MAX_PIPES+3*MAX_PIPES-1:0] pipe_mask;
+
+  always_comb
+    for (int p = 0; p < MAX_PIPES; p++) begin
+      pipe_mask[3*MAX_PIPES + 144*p +: 144] = {144{p < pipes}};
+      pipe_mask[2*MAX_PIPES + p] = (p < pipes);
+      pipe_mask[MAX_PIPES + p] = (p < pipes);
+      pipe_mask[p] = (p < pipes);
+    end
+
   always @(posedge clk_pix) begin
     #0.01;
     pixel_outputs = {pix_data, pix_valid, pix_sof, pix_eol};
@@ -409,7 +418,7 @@ module dprx_tb;
 
   always @(negedge clk_pix) begin
     #0.01;
-    if (checking_on && rst_pix_n && {pix_data, pix_valid, pix_sof, pix_eol} !== pixel_outputs)
+    if (checking_on && rst_pix_n && ({pix_data, pix_valid, pix_sof, pix_eol} & pipe_mask) !== (pixel_outputs & pipe_mask))
       fail("pixel outputs changed on a falling edge of clk_pix");
   end
 
@@ -538,12 +547,19 @@ module dprx_tb;
     background_step++;
   endtask
 
+  // The longest background step takes about 80 core cycles, so none starts within
+  // BACKGROUND_MARGIN of a case item, and an item that still comes late fails the run.
+  localparam int BACKGROUND_MARGIN = 200;
+
   task automatic background_until(input int cycle);
-    while (background_on && stim_line + 64 < cycle && stim_line < stimulus_cycles) begin
+    int entry_line;
+    entry_line = stim_line;
+    while (background_on && stim_line + BACKGROUND_MARGIN < cycle && stim_line < stimulus_cycles) begin
       background_access();
       wait_cycle(stim_line + 48);
     end
     wait_cycle(cycle);
+    if (entry_line < cycle && stim_line > cycle + 2) fail($sformatf("the bench reached its item for cycle %0d only at cycle %0d", cycle, stim_line));
   endtask
 
   // While the core is in reset, an access to an AXI-domain register completes as usual and
