@@ -14,9 +14,11 @@ set_clock_uncertainty -setup 50 [get_clocks {clk_axi clk_pix}]
 set_clock_uncertainty -hold 8 [get_clocks {clk_core clk_axi clk_pix}]
 
 # Test pins held off
-# Scan shift is a separate mode, so scan_en and test_mode are 0 for every functional path.
+# Scan shift is a separate mode, so scan_en and test_mode are 0 for every functional path,
+# and the scan inputs, which are test pins, are held low outside scan.
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports {scan_in[*]}]
 
 # Drivers, loads, derates
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -57,8 +59,8 @@ set pix_outputs [get_ports {pix_data[*] pix_valid[*] pix_sof[*] pix_eol[*]}]
 set_output_delay {*}$pix_edge -max 830 $pix_outputs
 set_output_delay {*}$pix_edge -min 0 $pix_outputs
 
-# scan_in and scan_out get no budget here. With scan_en at 0 the chain inputs reach no
-# timed pin, and the flow gates each chain output with scan_en, so it stays low.
+# scan_out gets no budget here. The flow gates each chain's last stage with scan_en, so the
+# port stays low in this mode.
 
 # Resets
 # Each reset port is asynchronous and only reaches its own reset synchroniser, whose first

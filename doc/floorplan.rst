@@ -51,7 +51,7 @@ reports the utilisation of each new synthesis against 48% +- 2, and the outline 
 derived again only if it leaves that band.
 
 Scan flops, port buffers and timing repair are added after this point, so the placed
-utilisation is higher (about 53% after detailed placement).
+utilisation is higher (50.5% after detailed placement).
 
 Macros
 ------

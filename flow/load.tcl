@@ -40,14 +40,15 @@ proc set_wire_parasitics {} {
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.4e-01
 }
 
-# Repair runs with scan_en free. Held at 0, its net would be left as one unbuffered tree to
-# every SE pin, and the shift paths into SI would go untimed.
+# Repair runs with scan_en and scan_in free. Held at 0, the scan_en net would be left as one
+# unbuffered tree to every SE pin, the scan inputs would get no port buffers, and the shift
+# paths into SI would go untimed.
 proc open_stage {odb} {
   global flow_dir root_dir dont_use_cells signal_layers clock_layers
   read_slow_libraries
   read_db $flow_dir/$odb
   read_sdc $root_dir/constraints/dprx_func.sdc
-  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports {scan_en scan_in[*]}]
   set_wire_parasitics
   set_dont_use $dont_use_cells
   set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
@@ -55,7 +56,7 @@ proc open_stage {odb} {
 
 # Back to the functional constraints as written, for reports
 proc functional_mode {} {
-  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports {scan_en scan_in[*]}]
 }
 
 proc save_stage {name} {
