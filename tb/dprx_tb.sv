@@ -727,6 +727,40 @@ module dprx_tb;
     if (!same_edge && data !== 32'hFF && data !== 32'h55) fail($sformatf("IRQ_ENABLE reads 0x%08h", data));
     axi.check(IRQ_ENABLE, 32'h55, '1, "after a write");
 
+    // Pipe registers of a disabled pipe
+    // Size and mode may change only while a pipe is disabled, so each pipe is disabled
+    // here, after its last frame, and then restored.
+    for (int p = 0; p < pipes; p++) begin
+      logic [31:0] ctrl;
+      logic [31:0] size;
+      logic [11:0] ctrl_address;
+      logic [11:0] size_address;
+
+      ctrl = shadow_pipe_ctrl[p];
+      size = shadow_pipe_size[p];
+      ctrl_address = PIPE_CTRL + 12'(16 * p);
+      size_address = PIPE_SIZE + 12'(16 * p);
+      register_write(ctrl_address, ctrl & ~32'h1);
+      repeat (40) @(posedge clk_axi);
+      axi.check(PIPE_STATUS + 12'(16 * p), 32'h0, 32'h1, "running bit of a disabled pipe");
+      foreach (size_patterns[i]) begin
+        register_write(size_address, size_patterns[i]);
+        axi.check(size_address, size_patterns[i], '1, "of a disabled pipe");
+        register_write(size_address, ~size_patterns[i], (i % 2 == 0) ? 4'b0101 : 4'b1010);
+        axi.check(size_address, shadow_pipe_size[p], '1, "of a disabled pipe after a write of some bytes");
+      end
+      register_write(ctrl_address, 32'hFFFF_FFFE);
+      axi.check(ctrl_address, 32'h6, '1, "of a disabled pipe");
+      register_write(ctrl_address, 32'h0000_0000, 4'b1110);
+      axi.check(ctrl_address, 32'h6, '1, "of a disabled pipe after a write without byte 0");
+      register_write(size_address, size);
+      register_write(ctrl_address, ctrl);
+      if (ctrl[0]) begin
+        repeat (40) @(posedge clk_axi);
+        axi.check(PIPE_STATUS + 12'(16 * p), 32'h1, 32'h1, "running bit after the pipe is enabled again");
+      end
+    end
+
     // Write one to clear, then the counters
     register_write(IRQ_STATUS, status);
     axi.read(IRQ_STATUS, data);
