@@ -163,7 +163,9 @@ and 10 in the sixth. A count larger than 16 times the stream's slot count is tak
 that maximum.
 
 The frame-start flag says that the first valid byte of the stream in this MTP is the
-first byte of a video frame. Frames start at an MTP boundary of their stream.
+first byte of a video frame. Frames start at an MTP boundary of their stream. A
+frame-start flag in an MTP in which the stream's count is zero has no byte to mark and
+is ignored, and slots that carry no valid byte are not passed to the pipe.
 
 ACT in the header of MTP n makes the shadow VC payload table active, and the new table
 steers slots from MTP n+1 on. MTP n itself, header to slot 63, is steered by the table
