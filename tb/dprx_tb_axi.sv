@@ -199,7 +199,6 @@ module dprx_tb_axi (
   endtask
 
   // Port checker
-  logic        core_was_in_reset;
   int          core_release_edges = 0;
   logic [11:0] write_address = '0;
   logic [11:0] read_address = '0;

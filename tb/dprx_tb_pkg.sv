@@ -28,7 +28,6 @@ package dprx_tb_pkg;
   } exempt_t;
 
   class dprx_case;
-    string       name;
     string       folder;
     int          cycles;
     int          pix_period_ps;
@@ -39,7 +38,6 @@ package dprx_tb_pkg;
     exempt_t     exempts[$];
 
     function new(string name, string root);
-      this.name = name;
       folder = {root, "/", name};
       cycles = -1;
       pix_period_ps = -1;
