@@ -32,7 +32,8 @@ module dprx_lane_descrambler #(
     return rows;
   endfunction
 
-  localparam logic [150:0][22:0] MATRIX = lfsr_matrix();
+  // Held flat, row r in bits 23r+22 to 23r, because Icarus cannot read packed-array parameters.
+  localparam logic [151*23-1:0] MATRIX = lfsr_matrix();
 
   // LFSR at the start of the next block, in five copies: one for each keystream symbol
   // and one for the advance, since every state bit feeds about 75 XOR trees. Control
@@ -45,7 +46,7 @@ module dprx_lane_descrambler #(
 
   always_comb begin
     for (int i = 0; i < 23; i++) begin
-      advanced[i] = ^(state[4] & MATRIX[128 + i]);
+      advanced[i] = ^(state[4] & MATRIX[23 * (128 + i) +: 23]);
     end
   end
 
@@ -78,7 +79,7 @@ module dprx_lane_descrambler #(
 
     always_comb begin
       for (int j = 0; j < 32; j++) begin
-        keystream_next[j] = ^(state[k] & MATRIX[32 * k + j]);
+        keystream_next[j] = ^(state[k] & MATRIX[23 * (32 * k + j) +: 23]);
       end
     end
 
