@@ -16,42 +16,44 @@ Outline
 -------
 
 The die is a 1.6:1 rectangle with the north edge long, sized for 48% utilisation at the
-floorplan: synthesised standard cells plus macros, over the core. The first full
-synthesis with four pipes gave these areas (LEF sizes for the macros):
+floorplan: synthesised standard cells plus macros, over the core. The synthesis at two
+pipes (``NUM_PIPES`` = 2) gave these areas, with LEF sizes for the macros:
 
 ========================================  ============
 item                                      area (um2)
 ========================================  ============
-standard cells (85,076 cells)             10,555
+standard cells (65,614 cells)             8,179
 8 x ``fakeram7_256x34`` (8.93 x 42.0)     3,000
 2 x ``fakeregfile_64x64`` (8.36 x 28.0)   468
-8 x ``fakeregfile_128x64`` (8.36 x 33.6)  2,247
-total                                     16,270
-core at 48%                               33,896
+4 x ``fakeregfile_128x64`` (8.36 x 33.6)  1,124
+total                                     12,771
+core at 48%                               26,607
 ========================================  ============
 
 With a core margin m on every side, the die width W and height H satisfy W = 1.6 H and
-(W - 2m)(H - 2m) = 33,896 um2. We take m = 4.32 um, which is enough for the M5/M6 core
+(W - 2m)(H - 2m) = 26,607 um2. We take m = 4.32 um, which is enough for the M5/M6 core
 ring (0.504 um offset, two straps of up to 0.544 um with 0.096 um between them, about
 1.7 um in all) and leaves the pin escapes at the north edge clear of it. It also puts
-the core origin on the 2.16 um grid described under macros. Solving gives H = 152.6 um.
-We round the core height down to whole rows and take the width that keeps the ratio:
+the core origin on the 2.16 um grid described under macros. Solving gives H = 136.0 um.
+We round the core height down to whole rows, and the matching width happens to be whole
+sites:
 
 =========  ====================  ====================
            die (um)              core (um)
 =========  ====================  ====================
-width      243.648               235.008 (4,352 sites)
-height     152.280               143.640 (532 rows)
-area       37,103                33,757
+width      217.296               208.656 (3,864 sites)
+height     135.810               127.170 (471 rows)
+area       29,511                26,535
 =========  ====================  ====================
 
-The ratio is exactly 1.6, and the utilisation at the floorplan is 16,270 / 33,757 =
-48.2%. The outline is fixed once the RTL is frozen. Until then, ``make check-floorplan``
+The ratio is exactly 1.6, and the utilisation at the floorplan is 12,771 / 26,535 =
+48.1%. The outline is fixed once the RTL is frozen. Until then, ``make check-floorplan``
 reports the utilisation of each new synthesis against 48% +- 2, and the outline is
-derived again only if it leaves that band.
+derived again only if it leaves that band. (The first synthesis, at four pipes, had
+about 85,000 cells and gave a die of 243.648 x 152.28 um by the same steps.)
 
 Scan flops, port buffers and timing repair are added after this point, so the placed
-utilisation is higher (50.5% after detailed placement).
+utilisation is higher (50.3% after detailed placement).
 
 Macros
 ------
@@ -77,7 +79,7 @@ stream FIFOs       2 x P                  a row against the east core edge, 0.4 
 =================  =====================  =================================================
 
 The deskew and FEC macros sit flush with the south core edge, and the last FIFO pair
-within half a micron of the east edge. This leaves no short rows between a macro and
+within a micron of the east edge. This leaves no short rows between a macro and
 the core edge, where the tap cell inserter would place no taps.
 
 Macro origins are on the site grid (0.054 um) in x, and on multiples of 2.16 um from the
@@ -94,14 +96,15 @@ ample for a lane's FIFO control (about 800 cells, some 100 um2).
 Pins
 ----
 
-All 855 signal pins (P = 4) are on the north edge, in the order that the interface
-specification gives under Pin order, on the vertical layers M5 and M7. Each group sits above the logic it serves:
+All 561 signal pins (P = 2) are on the north edge, in the order that the interface
+specification gives under Pin order, on the vertical layers M5 and M7. Each group sits
+above the logic it serves:
 
 ===================================  ======  =====================  ===========  ===============
 group                                pins    span (um)              pitch (um)   layers
 ===================================  ======  =====================  ===========  ===============
-lanes 0 to 3, word bits then valid   136     4.3 to 56.5            0.38         M5
-clocks, resets, test, AXI, ``irq``   131     56.5 to 106.7          0.38         M5
+lanes 0 to 3, word bits then valid   136     4.3 to 76.7            0.53         M5
+clocks, resets, test, AXI, ``irq``   131     76.7 to 146.4          0.53         M5
 pixel pipe p, data then flags        147     over pipe p's FIFO     0.22         M5 and M7
                                              pair, 32.9 each                     alternating
 ===================================  ======  =====================  ===========  ===============

@@ -12,8 +12,8 @@ set thread_count 4
 
 # Floorplan
 # The outline is fixed at RTL freeze. doc/floorplan.rst derives it from the first full synthesis.
-set die_width 243.648
-set die_height 152.28
+set die_width 217.296
+set die_height 135.81
 set core_margin 4.32
 set target_utilisation 48.0
 set utilisation_tolerance 2.0

@@ -25,7 +25,7 @@ place: $(FLOW_DIR)/detail_place.odb ## global placement, scan stitch, detailed p
 # Synthesis
 $(FLOW_DIR)/synth.key: FORCE
 	@test -f rtl/files.f || { echo "rtl/files.f is missing"; exit 1; }
-	@scripts/flow_key.sh $@ flow/config.mk constraints/dprx_func.sdc rtl/files.f $(RTL_FILES)
+	@scripts/flow_key.sh $@ flow/config.mk mk/flow.mk constraints/dprx_func.sdc rtl/files.f $(RTL_FILES)
 
 $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/synth.key
 	rm -rf $(ORFS_DIR)
