@@ -13,6 +13,14 @@ set_clock_uncertainty -setup 25 [get_clocks clk_core]
 set_clock_uncertainty -setup 50 [get_clocks {clk_axi clk_pix}]
 set_clock_uncertainty -hold 8 [get_clocks {clk_core clk_axi clk_pix}]
 
+# clk_axi comes from the SoC's divider on its own pin, so integration may deliver it up to
+# 20 ps apart from clk_core. Paths between the two carry that skew on top of their own
+# uncertainty, in both directions.
+set_clock_uncertainty -setup 70 -from [get_clocks clk_core] -to [get_clocks clk_axi]
+set_clock_uncertainty -setup 45 -from [get_clocks clk_axi] -to [get_clocks clk_core]
+set_clock_uncertainty -hold 28 -from [get_clocks clk_core] -to [get_clocks clk_axi]
+set_clock_uncertainty -hold 28 -from [get_clocks clk_axi] -to [get_clocks clk_core]
+
 # Test pins held off
 # Scan shift is a separate mode, so scan_en and test_mode are 0 for every functional path,
 # and the scan inputs, which are test pins, are held low outside scan.
