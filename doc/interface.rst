@@ -44,6 +44,10 @@ port                             dir    clock     function
 ``scan_out[7:0]``                out    scan      chain outputs
 ===============================  =====  ========  ============================================
 
+``clk_axi`` must be ``clk_core`` divided by two with rising edges aligned at the
+ports. The skew between the two clock pins must stay within 20 ps, since the block's
+constraints allow exactly that much between the two domains, in both directions.
+
 Pixel port
 ~~~~~~~~~~
 
