@@ -19,6 +19,10 @@ optimize_mirroring
 check_placement -verbose
 global_connect
 
+# Every legal cell must now sit on rails that reach the grid.
+check_power_grid -net VDD
+check_power_grid -net VSS
+
 functional_mode
 estimate_parasitics -placement
 source $root_dir/scripts/report_timing.tcl
