@@ -73,14 +73,10 @@ module dprx_deskew (
     end
   end
 
-  always_comb begin
-    mismatch = 1'b0;
-    for (int lane = 1; lane < 4; lane++) begin
-      if (entry[lane][33:32] != entry[0][33:32]) begin
-        mismatch = entry_valid[0];
-      end
-    end
-  end
+  // Written out per lane, because Icarus cannot take a part-select after a variable index.
+  assign mismatch = entry_valid[0] && (entry[1][33:32] != entry[0][33:32] ||
+                                       entry[2][33:32] != entry[0][33:32] ||
+                                       entry[3][33:32] != entry[0][33:32]);
 
   assign lock_lost = aligned && !(&locked);
   assign align_lost = mismatch || lock_lost;
