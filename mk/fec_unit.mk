@@ -4,7 +4,7 @@ FEC_UNIT_DIR := $(BUILD)/fec/unit
 FEC_UNIT_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4
 FEC_UNIT_FILES := rtl/dprx_fec_pkg.sv rtl/dprx_fec_tables_pkg.sv rtl/dprx_fec_syndrome.sv rtl/dprx_fec_solver.sv \
 	rtl/dprx_fec_correct.sv rtl/dprx_fec_decoder.sv rtl/dprx_rf_64x64.sv tb/macros/fakeregfile_64x64.sv
-FEC_UNIT_RUNS := clean errors gaps three bursts positions cuts reset throughput
+FEC_UNIT_RUNS := clean errors gaps three rules bursts positions cuts reset throughput
 
 .PHONY: fec-unit fec-tables
 fec-unit: ## unit testbench of the FEC decoder

@@ -17,10 +17,10 @@ module dprx_fec_correct
   logic [127:0]                   mask;
 
   // Error values by slot
-  // A straddling symbol returns as slot 0 of the beat after its own.
+  // A straddling symbol returns as slot 0 of the beat after its own. The beats are
+  // arguments rather than ports read inside, so that every simulator updates the
+  // continuous assignment below when they change.
 
-  // The beats are arguments, not read from the ports, so that a continuous assignment
-  // of the result is sensitive to them in every simulator.
   function automatic logic [SLOTS*SYMBOL_BITS-1:0] place(input error_t error, input logic [4:0] this_beat,
                                                          input logic [4:0] last_beat);
     logic [SLOTS*SYMBOL_BITS-1:0] values;

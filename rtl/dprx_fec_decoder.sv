@@ -1,10 +1,9 @@
-// FEC decoder: corrects both RS(198,194) codewords of every FEC frame.
-//
-// Beats are counted from each LL-CP into frames of 31. The 30 data beats of a frame go
-// into one half of a two-frame buffer while the syndromes accumulate, and the parity
-// beat closes them. The solvers take five cycles, the buffer half is read back one beat
-// a cycle as they finish, and each beat leaves with its correction mask applied. A frame
-// cut short by an LL-CP is never read back, and its half is written again by the next.
+// FEC decoder for both RS(198,194) codewords of every FEC frame. Beats are counted from
+// each LL-CP into frames of 31, and the 30 data beats go into one half of a two-frame
+// buffer while their syndromes accumulate. The parity beat closes the syndromes, the
+// solvers take five cycles, and the frame is then read back one beat a cycle with its
+// correction mask applied. A frame cut short by an LL-CP is never read back, and the
+// next frame writes over its half.
 
 module dprx_fec_decoder
   import dprx_fec_pkg::*;

@@ -12,14 +12,16 @@ package dprx_fec_pkg;
   localparam logic [9:0] FIELD_REDUCE = 10'h009;
   localparam logic [4:0] SUBFIELD_REDUCE = 5'h05;
 
+  // Place of a locator's symbol: stored is set for a symbol of a data beat
   typedef struct packed {
     logic       valid;
-    logic       hit;
+    logic       stored;
     logic [4:0] beat;
     logic [2:0] slot;
     logic       straddle;
   } locator_t;
 
+  // Correction of one symbol
   typedef struct packed {
     logic       enable;
     logic [9:0] value;

@@ -1,11 +1,10 @@
-// Closed-form decoder of one RS(198,194) codeword, five pipeline stages.
-//
-// The syndromes hold from one frame's parity beat to the next one's, and every stage
-// loads in every cycle, so the results settle five cycles later and stay. We work
-// with D = S0 S2 + S1^2, N1 = S0 S3 + S1 S2 and N2 = S1 S3 + S2^2, so L1 = N1 / D,
-// z^2 + z = c with c = N2 D / N1^2, X1 = L1 z, X2 = L1 (z + 1), Y2 = S1 / L1 + S0 z and
-// Y1 = Y2 + S0. A single error (D = 0) runs through the same stages with L1 = S1 / S0,
-// c = 0 and S1 / L1 replaced by S0, so it comes out as X2 with value Y2 = S0.
+// Closed-form decoder of one RS(198,194) codeword in five pipeline stages. With
+// D = S0 S2 + S1^2, N1 = S0 S3 + S1 S2 and N2 = S1 S3 + S2^2 we have L1 = N1 / D and
+// z^2 + z = c with c = N2 D / N1^2, so X1 = L1 z, X2 = L1 (z + 1), Y2 = S1 / L1 + S0 z
+// and Y1 = Y2 + S0. A single error (D = 0) takes the same path with L1 = S1 / S0, c = 0
+// and S0 in place of S1 / L1, so it comes out as X2 with value Y2 = S0. Every stage
+// loads in every cycle, so the results settle five cycles after the syndromes and hold
+// while they do.
 
 module dprx_fec_solver
   import dprx_fec_pkg::*;
@@ -49,7 +48,6 @@ module dprx_fec_solver
   logic [9:0] s1_s0;
   logic [9:0] s1_s1;
   logic       s1_all_zero;
-  logic       s1_pair_nonzero;
   logic       s1_single;
 
   assign d = gf_mul(syndrome[0], syndrome[2]) ^ gf_square(syndrome[1]);
@@ -65,7 +63,6 @@ module dprx_fec_solver
     s1_s0 <= syndrome[0];
     s1_s1 <= syndrome[1];
     s1_all_zero <= (syndrome == '0);
-    s1_pair_nonzero <= (syndrome[0] != '0) && (syndrome[1] != '0);
     s1_single <= d_zero;
   end
 
@@ -78,7 +75,6 @@ module dprx_fec_solver
   logic [9:0] s2_dividend;
   logic [9:0] s2_s0;
   logic       s2_all_zero;
-  logic       s2_pair_nonzero;
   logic       s2_single;
   logic       s2_n1_zero;
 
@@ -90,7 +86,6 @@ module dprx_fec_solver
     s2_dividend <= s1_single ? s1_s1 : s1_n1;
     s2_s0 <= s1_s0;
     s2_all_zero <= s1_all_zero;
-    s2_pair_nonzero <= s1_pair_nonzero;
     s2_single <= s1_single;
     s2_n1_zero <= (s1_n1 == '0);
   end
@@ -103,7 +98,6 @@ module dprx_fec_solver
   logic [9:0] s3_q;
   logic [9:0] s3_s0;
   logic       s3_all_zero;
-  logic       s3_pair_nonzero;
   logic       s3_single;
   logic       s3_n1_zero;
 
@@ -115,7 +109,6 @@ module dprx_fec_solver
     s3_q <= s2_single ? s2_s0 : gf_mul(s2_q, n1_inverse);
     s3_s0 <= s2_s0;
     s3_all_zero <= s2_all_zero;
-    s3_pair_nonzero <= s2_pair_nonzero;
     s3_single <= s2_single;
     s3_n1_zero <= s2_n1_zero;
   end
@@ -129,7 +122,6 @@ module dprx_fec_solver
   logic [9:0] s4_y2;
   logic       s4_trace;
   logic       s4_all_zero;
-  logic       s4_pair_nonzero;
   logic       s4_single;
   logic       s4_n1_zero;
 
@@ -142,7 +134,6 @@ module dprx_fec_solver
     s4_y2 <= s3_q ^ gf_mul(s3_s0, z);
     s4_trace <= ^(s3_c & TRACE_MASK);
     s4_all_zero <= s3_all_zero;
-    s4_pair_nonzero <= s3_pair_nonzero;
     s4_single <= s3_single;
     s4_n1_zero <= s3_n1_zero;
   end
@@ -156,19 +147,21 @@ module dprx_fec_solver
   assign place_1 = (CODEWORD == 0) ? locator_place_a(s4_x1) : locator_place_b(s4_x1);
   assign place_2 = (CODEWORD == 0) ? locator_place_a(s4_x2) : locator_place_b(s4_x2);
 
+  // Zero is no valid locator, so a zero S0 or S1 for a single error, a zero L1 for two
+  // and a codeword without errors all fail on the locators alone.
   always_comb begin
     if (s4_single) begin
-      accept = s4_pair_nonzero && s4_n1_zero && place_2.valid;
+      accept = s4_n1_zero && place_2.valid;
     end else begin
-      accept = !s4_n1_zero && !s4_trace && place_1.valid && place_2.valid;
+      accept = !s4_trace && place_1.valid && place_2.valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    corrected <= !s4_all_zero && accept;
+    corrected <= accept;
     failed <= !s4_all_zero && !accept;
-    error[0] <= {!s4_all_zero && accept && !s4_single && place_1.hit, s4_y1, place_1.beat, place_1.slot, place_1.straddle};
-    error[1] <= {!s4_all_zero && accept && place_2.hit, s4_y2, place_2.beat, place_2.slot, place_2.straddle};
+    error[0] <= {accept && !s4_single && place_1.stored, s4_y1, place_1.beat, place_1.slot, place_1.straddle};
+    error[1] <= {accept && place_2.stored, s4_y2, place_2.beat, place_2.slot, place_2.straddle};
   end
 
 endmodule

@@ -1,11 +1,9 @@
-// Syndromes S0 to S3 of both codewords of an FEC frame, one beat per cycle.
-//
-// Each beat is cut into whole symbol pairs: the pair bits left over from the previous
-// beat come first, and the bits of a pair that the beat does not complete wait in
-// carry for the next one. A beat completes six or seven pairs, so every syndrome
-// advances by Horner's rule over six or seven positions. Six pairs enter slots 1 to 6
-// of the weighted sum, with slot 0 empty, so the weights stay fixed. The parity beat's
-// step also goes into the syndrome outputs, which hold until the next frame closes.
+// Syndromes S0 to S3 of both codewords, accumulated one beat per cycle. Each beat is cut
+// into whole symbol pairs, with the bits of an unfinished pair carried to the next beat,
+// so a beat completes six or seven pairs and every syndrome advances by Horner's rule
+// over that many positions. Six pairs go into slots 1 to 6 of the weighted sum and
+// leave slot 0 empty, so the weights are the same for every beat. The parity beat's
+// step also loads the syndrome outputs, which then hold until the next frame closes.
 
 module dprx_fec_syndrome
   import dprx_fec_pkg::*;

@@ -84,7 +84,6 @@ package dprx_fec_tables_pkg;
     endcase
   endfunction
 
-
   function automatic locator_t locator_place_a(input logic [9:0] locator);
     case (locator)
       10'h181: return {1'b1, 1'b1, 5'd0, 3'd0, 1'b0};

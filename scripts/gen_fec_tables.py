@@ -1,4 +1,3 @@
-#!/usr/bin/env python3
 """Generates rtl/dprx_fec_tables_pkg.sv, the constant tables of the FEC decoder."""
 
 import argparse
@@ -7,6 +6,8 @@ import pathlib
 FIELD_POLY = 0x409
 FIELD_BITS = 10
 FIELD_SIZE = 1 << FIELD_BITS
+SUBFIELD_POLY = 0x25
+SUBFIELD_BITS = 5
 CODE_LENGTH = 198
 DATA_SYMBOLS = 192
 BEAT_BITS = 128
@@ -54,17 +55,11 @@ def trace(value):
     return total
 
 
-def bits_of(value):
-    return [(value >> bit) & 1 for bit in range(FIELD_BITS)]
-
-
 def solve_gf2(columns, target):
     """Returns x with XOR of columns[k] for set bits k of x equal to target, or None."""
-    rows = []
-    for index, column in enumerate(columns):
-        rows.append((column, 1 << index))
     basis = {}
-    for column, combination in rows:
+    for index, column in enumerate(columns):
+        combination = 1 << index
         for bit in reversed(range(FIELD_BITS)):
             if not (column >> bit) & 1:
                 continue
@@ -119,10 +114,6 @@ def apply_matrix(columns, value):
         if (value >> bit) & 1:
             result ^= columns[bit]
     return result
-
-
-SUBFIELD_POLY = 0x25
-SUBFIELD_BITS = 5
 
 
 def subfield_mul(a, b):
@@ -242,7 +233,6 @@ def emit_package(path):
     add("      default: return 5'h00;")
     add("    endcase")
     add("  endfunction")
-    add("")
     for codeword in (0, 1):
         add("")
         add(f"  function automatic locator_t locator_place_{'ab'[codeword]}(input logic [9:0] locator);")
@@ -250,10 +240,10 @@ def emit_package(path):
         for position in range(CODE_LENGTH):
             value = powers[CODE_LENGTH - 1 - position]
             beat, slot, straddle = symbol_place(position, codeword)
-            hit = int(position < DATA_SYMBOLS)
-            if not hit:
+            stored = int(position < DATA_SYMBOLS)
+            if not stored:
                 beat, slot, straddle = 0, 0, False
-            add(f"      10'h{value:03x}: return {{1'b1, 1'b{hit}, 5'd{beat}, 3'd{slot}, 1'b{int(straddle)}}};")
+            add(f"      10'h{value:03x}: return {{1'b1, 1'b{stored}, 5'd{beat}, 3'd{slot}, 1'b{int(straddle)}}};")
         add("      default: return '0;")
         add("    endcase")
         add("  endfunction")

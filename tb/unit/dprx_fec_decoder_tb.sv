@@ -478,6 +478,154 @@ module dprx_fec_decoder_tb;
     send_frame(sent, received, count);
   endtask
 
+  // Errors at four positions chosen so that a codeword gets the given syndromes, by
+  // Gauss-Jordan elimination of the Vandermonde system
+
+  function automatic frame_t force_syndromes(frame_t frame, int codeword, int target [4]);
+    int matrix [4][5];
+    int positions [4];
+    bit taken [CODE_LENGTH];
+    int pivot;
+    int factor;
+    for (int column = 0; column < 4; column++) begin
+      do begin
+        positions[column] = $urandom % CODE_LENGTH;
+      end while (taken[positions[column]]);
+      taken[positions[column]] = 1'b1;
+    end
+    for (int j = 0; j < 4; j++) begin
+      for (int column = 0; column < 4; column++) begin
+        matrix[j][column] = alpha_power(j * (CODE_LENGTH - 1 - positions[column]));
+      end
+      matrix[j][4] = target[j];
+    end
+    for (int column = 0; column < 4; column++) begin
+      pivot = column;
+      while (matrix[pivot][column] == 0) begin
+        pivot++;
+      end
+      for (int entry = 0; entry < 5; entry++) begin
+        factor = matrix[column][entry];
+        matrix[column][entry] = matrix[pivot][entry];
+        matrix[pivot][entry] = factor;
+      end
+      factor = matrix[column][column];
+      for (int entry = 0; entry < 5; entry++) begin
+        matrix[column][entry] = field_div(matrix[column][entry], factor);
+      end
+      for (int row = 0; row < 4; row++) begin
+        if (row != column && matrix[row][column] != 0) begin
+          factor = matrix[row][column];
+          for (int entry = 0; entry < 5; entry++) begin
+            matrix[row][entry] ^= field_mul(factor, matrix[column][entry]);
+          end
+        end
+      end
+    end
+    for (int column = 0; column < 4; column++) begin
+      frame = put_symbol(frame, codeword, positions[column],
+                         get_symbol(frame, codeword, positions[column]) ^ matrix[column][4]);
+    end
+    return frame;
+  endfunction
+
+  function automatic int random_nonzero();
+    return 1 + $urandom % 1023;
+  endfunction
+
+  // Syndromes of one class of the decision rules
+  function automatic void pick_syndromes(int kind, output int target [4]);
+    int x;
+    int y;
+    int x2;
+    int y2;
+    case (kind)
+      // a single error whose locator is no symbol position
+      0: begin
+        x = alpha_power(CODE_LENGTH + $urandom % (1023 - CODE_LENGTH));
+        y = random_nonzero();
+        for (int j = 0; j < 4; j++) begin
+          target[j] = y;
+          y = field_mul(y, x);
+        end
+      end
+      // D = 0 and S0, S1 non-zero, but S3 is not S2 X
+      1: begin
+        target[0] = random_nonzero();
+        target[1] = random_nonzero();
+        x = field_div(target[1], target[0]);
+        target[2] = field_mul(target[1], x);
+        do begin
+          target[3] = $urandom % 1024;
+        end while (target[3] == field_mul(target[2], x));
+      end
+      // D = 0 with S1 zero
+      2: begin
+        target[1] = 0;
+        if ($urandom % 2 == 0) begin
+          target[0] = 0;
+          target[2] = random_nonzero();
+        end else begin
+          target[0] = random_nonzero();
+          target[2] = 0;
+        end
+        target[3] = $urandom % 1024;
+      end
+      // D non-zero and L1 zero
+      3: begin
+        do begin
+          target[0] = random_nonzero();
+          target[1] = $urandom % 1024;
+          target[2] = $urandom % 1024;
+        end while ((field_mul(target[0], target[2]) ^ field_mul(target[1], target[1])) == 0);
+        target[3] = field_div(field_mul(target[1], target[2]), target[0]);
+      end
+      // L2 zero, so one root is zero
+      4: begin
+        do begin
+          target[0] = $urandom % 1024;
+          target[1] = random_nonzero();
+          target[2] = $urandom % 1024;
+          target[3] = field_div(field_mul(target[2], target[2]), target[1]);
+        end while ((field_mul(target[0], target[2]) ^ field_mul(target[1], target[1])) == 0
+                   || (field_mul(target[0], target[3]) ^ field_mul(target[1], target[2])) == 0);
+      end
+      // two errors, one of them at no symbol position
+      5: begin
+        x = alpha_power($urandom % CODE_LENGTH);
+        x2 = alpha_power(CODE_LENGTH + $urandom % (1023 - CODE_LENGTH));
+        y = random_nonzero();
+        y2 = random_nonzero();
+        for (int j = 0; j < 4; j++) begin
+          target[j] = y ^ y2;
+          y = field_mul(y, x);
+          y2 = field_mul(y2, x2);
+        end
+      end
+      // anything: mostly no root or roots at no symbol position
+      default: begin
+        for (int j = 0; j < 4; j++) begin
+          target[j] = $urandom % 1024;
+        end
+      end
+    endcase
+  endfunction
+
+  task automatic send_with_syndromes(int kind_a, int kind_b);
+    frame_t sent;
+    frame_t received;
+    int target [4];
+    int count [2];
+    sent = random_frame(frame_index);
+    pick_syndromes(kind_a, target);
+    received = force_syndromes(sent, 0, target);
+    pick_syndromes(kind_b, target);
+    received = force_syndromes(received, 1, target);
+    count[0] = count_errors(sent, received, 0);
+    count[1] = count_errors(sent, received, 1);
+    send_frame(sent, received, count);
+  endtask
+
   // Runs
 
   task automatic run_clean();
@@ -504,6 +652,18 @@ module dprx_fec_decoder_tb;
     repeat (300) begin
       send_with_errors(3, $urandom % 4);
       send_with_errors($urandom % 4, 3);
+    end
+  endtask
+
+  // Every way of failing the decision rules, next to a correctable codeword
+  task automatic run_rules();
+    duty = 100;
+    send_llcp();
+    for (int kind = 0; kind < 7; kind++) begin
+      repeat (40) begin
+        send_with_syndromes(kind, $urandom % 7);
+        send_with_errors($urandom % 3, 0);
+      end
     end
   endtask
 
@@ -580,6 +740,8 @@ module dprx_fec_decoder_tb;
         send_cut_frame(31);
       end
       send_llcp();
+      // symbol 12 (A6) straddles beats 0 and 1, symbol 25 (B12) beats 1 and 2
+      send_at_positions(6, 12, -1, -1);
       send_with_errors(2, 2);
       send_with_errors(0, 1);
     end
@@ -656,6 +818,7 @@ module dprx_fec_decoder_tb;
       end
       "three": run_three();
       "bursts": run_bursts();
+      "rules": run_rules();
       "positions": run_positions();
       "cuts": run_cuts();
       "reset": run_reset();
