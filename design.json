@@ -89,7 +89,8 @@
       "+test=disable",
       "+test=resets",
       "+test=header_error",
-      "+test=latency"
+      "+test=latency",
+      "+test=lock"
     ]
   },
   "spec": "doc/plan.rst",

@@ -384,10 +384,11 @@ class Stimulus:
     """PHY words of the four lanes on the core cycles of their valid patterns.
 
     Lane L starts with delay[L] filler bits ahead of its first block, which
-    sets both its bit offset (delay mod 33) and its skew in symbols.
+    sets both its bit offset (delay mod 33) and its skew in symbols. The filler
+    bits are random, or fillers[L] where a case needs to know them beforehand.
     """
 
-    def __init__(self, transmitter, delays, patterns, seed, tail_cycles=8):
+    def __init__(self, transmitter, delays, patterns, seed, tail_cycles=8, fillers=None):
         self.tx = transmitter
         self.delays = list(delays)
         rng = random.Random(seed)
@@ -407,6 +408,9 @@ class Stimulus:
         for lane in range(LANES):
             writer = BitWriter()
             remaining = self.delays[lane]
+            if fillers is not None:
+                writer.push(fillers[lane], remaining)
+                remaining = 0
             while remaining:
                 step = min(remaining, 64)
                 writer.push(rng.getrandbits(step), step)

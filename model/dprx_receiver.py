@@ -66,6 +66,8 @@ class LaneFrontEnd:
         self.bit_base = bit_base
         self.blocks = []
         self.lock_cycle = None
+        self.lock_cycles = []
+        self.lock_positions = []
         self.unlock_cycles = []
         self.bad_headers = 0
 
@@ -98,7 +100,10 @@ class LaneFrontEnd:
                 if good == LOCK_BLOCKS:
                     locked = True
                     bad = 0
-                    self.lock_cycle = cycle
+                    if self.lock_cycle is None:
+                        self.lock_cycle = cycle
+                    self.lock_cycles.append(cycle)
+                    self.lock_positions.append(self.bit_base + position)
                 position += BLOCK_BITS
                 continue
             if exact:
@@ -211,6 +216,7 @@ class Registers:
                               + [(t, 1, "reset", held, 0) for t, held in axi_resets])
         self.next_action = 0
         self.time = -1
+        self.active_log = []
         self.reset_state()
         self.act_log = []
         self.enable_log = {p: [(-1, False)] for p in range(pipes)}
@@ -219,6 +225,7 @@ class Registers:
     def reset_state(self):
         self.shadow = [0] * 8
         self.active = [0] * 8
+        self.active_log.append((self.time, [0] * 8))
         self.ctrl = [0] * self.pipes
         self.size = [0] * self.pipes
         self.irq_enable = 0
@@ -229,6 +236,7 @@ class Registers:
             when, _, kind, first, second = self.actions[self.next_action]
             self.next_action += 1
             if kind == "reset":
+                self.time = when
                 self.reset_state()
                 self.reset_log.append((when, first))
                 for p in range(self.pipes):
@@ -268,8 +276,24 @@ class Registers:
     def act(self, t):
         self.advance(t)
         self.active = list(self.shadow)
+        self.active_log.append((t, list(self.active)))
         self.irq_events.add(IRQ_ACT)
         self.act_log.append(t)
+
+    def table_at(self, t):
+        words = [0] * 8
+        for when, active in self.active_log:
+            if when <= t:
+                words = active
+        return {slot: (words[slot // 8] >> (4 * (slot % 8))) & 3 for slot in range(1, SLOTS)
+                if (words[slot // 8] >> (4 * (slot % 8))) & 4}
+
+    def enabled_at(self, p, t):
+        enabled = False
+        for when, state in sorted(self.enable_log[p]):
+            if when <= t:
+                enabled = state
+        return enabled
 
     def pipe_config(self, p):
         ctrl = self.ctrl[p]
@@ -575,30 +599,79 @@ class Receiver:
     # results
 
     def irq_status(self, pipe_overflows=()):
-        last_reset = max([t + held for t, held in self.axi_resets], default=-1)
-        bits = set()
-        for t in self.deskew.overflow_cycles:
-            if t >= last_reset:
-                bits.add(IRQ_DESKEW_OVERFLOW)
-        for t in self.deskew.align_lost_cycles:
-            if t >= last_reset:
-                bits.add(IRQ_ALIGN_LOST)
-        for t, bit in self.irq_core_events:
-            if t >= last_reset:
-                bits.add(bit)
-        if any(t >= last_reset for t in self.registers.act_log):
-            bits.add(IRQ_ACT)
+        """IRQ_STATUS after the stimulus, with the pipe overflows that the case caused."""
+        status = self.irq_status_at(len(self.lines) + 1000, pipe_times=False)
         for p in pipe_overflows:
-            bits.add(IRQ_PIPE_OVERFLOW + p)
-        return sum(1 << bit for bit in bits)
+            status |= 1 << (IRQ_PIPE_OVERFLOW + p)
+        return status
 
     def link_status(self):
+        return self.link_status_at(len(self.lines) + 1000)
+
+    # register values at a pin cycle, for reads during the stimulus
+
+    def core_reset_end(self, t):
+        """End of the latest core reset that starts at or before t, else -1."""
+        return max([start + held for start, held in self.core_resets if start <= t], default=-1)
+
+    def link_status_at(self, t):
         status = 0
         for lane in range(LANES):
             front = self.front_ends[lane][-1]
-            if front.lock_cycle is not None and not front.unlock_cycles:
+            for segment in self.front_ends[lane]:
+                if segment.words and segment.words[0][0] <= t:
+                    front = segment
+            locks = [c for c in front.lock_cycles if c <= t]
+            unlocks = [c for c in front.unlock_cycles if c <= t]
+            if locks and (not unlocks or locks[-1] > unlocks[-1]):
                 status |= 1 << lane
-        if self.deskew.beats and self.deskew.beats[-1]["cycle"] > max(
-                self.deskew.overflow_cycles + self.deskew.align_lost_cycles + [-1]):
+        outages = [c for c in self.deskew.overflow_cycles + self.deskew.align_lost_cycles if c <= t]
+        outages += [start for start, _ in self.core_resets if start <= t]
+        last = max(outages, default=-1)
+        if any(last < beat["cycle"] <= t for beat in self.deskew.beats):
             status |= 1 << 4
         return status
+
+    def irq_status_at(self, t, pipe_times=True):
+        sets = [(c, IRQ_DESKEW_OVERFLOW) for c in self.deskew.overflow_cycles]
+        sets += [(c, IRQ_ALIGN_LOST) for c in self.deskew.align_lost_cycles]
+        sets += list(self.irq_core_events)
+        sets += [(c, IRQ_ACT) for c in self.registers.act_log]
+        if pipe_times:
+            sets += [(c, IRQ_PIPE_OVERFLOW + p) for p, c in self.fifo_overflows.items() if c is not None]
+        # an event in the cycle of a clear keeps its bit
+        clears = [(w, data) for w, addr, data in self.writes if addr == REG_IRQ_STATUS]
+        clears += [(w + held, 0xFF) for w, held in self.axi_resets]
+        status = 0
+        for bit in range(8):
+            set_at = max([c for c, b in sets if b == bit and c <= t], default=None)
+            clear_at = max([w for w, data in clears if data >> bit & 1 and w <= t], default=-1)
+            if set_at is not None and set_at >= clear_at:
+                status |= 1 << bit
+        return status
+
+    def fec_count_at(self, address, t):
+        wanted = CORRECTED if address == REG_FEC_CORRECTED else FAILED
+        start = max([w for w, addr, _ in self.writes if addr == address and w <= t]
+                    + [self.core_reset_end(t)], default=-1)
+        return min(sum(1 for c, status in self.codeword_log if status == wanted and start < c <= t), 0xFFFF)
+
+    def pipe_status_at(self, p, t):
+        registers = self.registers
+        running = registers.enabled_at(p, t) and not any(
+            first <= t <= last for first, last in self.flush_windows()[p])
+        has_slots = p in registers.table_at(t).values()
+        start = self.core_reset_end(t)
+        starts = sum(1 for frame in self.pipe_units[p].frames if start < frame["first"] <= t) & 0xFFFF
+        return int(running) | int(has_slots) << 1 | starts << 16
+
+    def register_at(self, address, t):
+        if address == REG_LINK_STATUS:
+            return self.link_status_at(t)
+        if address == REG_IRQ_STATUS:
+            return self.irq_status_at(t)
+        if address in (REG_FEC_CORRECTED, REG_FEC_FAILED):
+            return self.fec_count_at(address, t)
+        if REG_PIPE_STATUS <= address < REG_PIPE_STATUS + 0x10 * self.pipes and address % 0x10 == 8:
+            return self.pipe_status_at((address - REG_PIPE_STATUS) // 0x10, t)
+        raise ValueError("no model of register 0x%03x during the stimulus" % address)

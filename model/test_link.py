@@ -5,10 +5,10 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from dprx_link import (WORD_BITS, Stimulus, StreamSource, Transmitter, block_table,
+from dprx_link import (BLOCK_BITS, WORD_BITS, Stimulus, StreamSource, Transmitter, block_table,
                        full_duty, words_needed)
-from dprx_receiver import FIFO_ENTRIES, Pipe, Receiver
-from gen_cases import config_writes
+from dprx_receiver import FIFO_ENTRIES, LOCK_BLOCKS, Pipe, Receiver
+from gen_cases import config_writes, lane_hunt, shape_hunt
 
 
 def link(skew):
@@ -52,6 +52,28 @@ def test_bad_input_is_seen():
     stim = Stimulus(tx2, [0] * 4, [full_duty(cycles)] * 4, 4)
     rx2 = Receiver(stim.lines, 2, rx.writes).run()
     assert rx2.fec_failed + rx2.fec_corrected > 0
+
+
+def test_lock_rules():
+    # three bad headers in a row keep the lock, the fourth loses it, 16 exact ones lock again
+    tx = Transmitter(5, [], {}, [32], preamble_blocks=40)
+    for block in (20, 21, 22, 30, 31, 32, 33):
+        tx.header_errors[(0, block)] = 0b0100
+    tx.build()
+    front = lane_hunt(tx.blocks[0][:80], 0, 0, 0)
+    assert [p // BLOCK_BITS for p in front.lock_positions] == [15, 33 + LOCK_BLOCKS]
+    assert len(front.unlock_cycles) == 1 and front.bad_headers == 7
+
+
+def test_shaped_hunt():
+    tx = Transmitter(6, [], {}, [32], preamble_blocks=150)
+    tx.build()
+    for delay in (101, 120, 233):
+        shaped = shape_hunt(tx.blocks[0], 0, delay, 0, 149)
+        assert shaped
+        filler, blocks = shaped
+        front = lane_hunt(blocks[:152], 0, delay, filler)
+        assert front.lock_positions[0] == delay + BLOCK_BITS * 149
 
 
 def fed_pipe(bpc, cycles=4000):

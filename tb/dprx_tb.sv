@@ -622,6 +622,7 @@ module dprx_tb;
     int          kind;
     logic [11:0] address;
     logic [31:0] data;
+    logic [31:0] mask;
     int          argument;
   } register_item_t;
 
@@ -629,28 +630,38 @@ module dprx_tb;
   localparam int ITEM_CORE = 1;
   localparam int ITEM_PIX = 2;
   localparam int ITEM_AXI = 3;
+  localparam int ITEM_READ = 4;
+
+  function automatic void insert_item(ref register_item_t items[$], input register_item_t item);
+    int at;
+    at = items.size();
+    while (at > 0 && items[at - 1].cycle > item.cycle) at--;
+    items.insert(at, item);
+  endfunction
 
   task automatic register_traffic();
     register_item_t items[$];
     register_item_t item;
-    int             at;
 
     foreach (test_case.writes[i]) begin
       if (test_case.writes[i].cycle == 0) continue;
-      item = '{test_case.writes[i].cycle, ITEM_WRITE, test_case.writes[i].address, test_case.writes[i].data, 0};
+      item = '{test_case.writes[i].cycle, ITEM_WRITE, test_case.writes[i].address, test_case.writes[i].data, '1, 0};
       items.push_back(item);
     end
     foreach (test_case.events[i]) begin
-      item = '{test_case.events[i].cycle, ITEM_WRITE, '0, '0, test_case.events[i].argument};
+      item = '{test_case.events[i].cycle, ITEM_WRITE, '0, '0, '1, test_case.events[i].argument};
       case (test_case.events[i].kind)
         "reset_core": item.kind = ITEM_CORE;
         "reset_pix": item.kind = ITEM_PIX;
         "reset_axi": item.kind = ITEM_AXI;
         default: continue;
       endcase
-      at = items.size();
-      while (at > 0 && items[at - 1].cycle > item.cycle) at--;
-      items.insert(at, item);
+      insert_item(items, item);
+    end
+    foreach (test_case.reads[i]) begin
+      item = '{test_case.reads[i].cycle, ITEM_READ, test_case.reads[i].address, test_case.reads[i].value,
+               test_case.reads[i].mask, 0};
+      insert_item(items, item);
     end
 
     foreach (items[i]) begin
@@ -660,6 +671,7 @@ module dprx_tb;
         ITEM_CORE: core_reset_accesses(items[i].cycle, items[i].argument);
         ITEM_PIX: pix_reset_accesses(items[i].cycle, items[i].argument);
         ITEM_AXI: axi_reset(items[i].cycle, items[i].argument);
+        ITEM_READ: axi.check(items[i].address, items[i].data, items[i].mask, $sformatf("at cycle %0d", items[i].cycle));
         default: ;
       endcase
     end

@@ -16,6 +16,13 @@ package dprx_tb_pkg;
   } reg_expect_t;
 
   typedef struct {
+    int          cycle;
+    logic [11:0] address;
+    logic [31:0] value;
+    logic [31:0] mask;
+  } reg_read_t;
+
+  typedef struct {
     int    cycle;
     string kind;
     int    argument;
@@ -34,6 +41,7 @@ package dprx_tb_pkg;
     int          frames[MAX_PIPES];
     reg_write_t  writes[$];
     reg_expect_t expects[$];
+    reg_read_t   reads[$];
     case_event_t events[$];
     exempt_t     exempts[$];
 
@@ -55,8 +63,10 @@ package dprx_tb_pkg;
       int    third;
       logic [31:0] address;
       logic [31:0] value;
+      logic [31:0] mask;
       reg_write_t  write_item;
       reg_expect_t expect_item;
+      reg_read_t   read_item;
       case_event_t event_item;
       exempt_t     exempt_item;
       string       word;
@@ -92,6 +102,14 @@ package dprx_tb_pkg;
             expect_item.address = address[11:0];
             expect_item.value = value;
             expects.push_back(expect_item);
+          end
+          "read": begin
+            if ($sscanf(line, "%s %d %h %h %h", key, number, address, value, mask) != 5) return {"bad line: ", line};
+            read_item.cycle = number;
+            read_item.address = address[11:0];
+            read_item.value = value;
+            read_item.mask = mask;
+            reads.push_back(read_item);
           end
           "frames": begin
             if ($sscanf(line, "%s %d %d", key, number, second) != 3) return {"bad line: ", line};
