@@ -396,13 +396,17 @@ def case_fec():
     # still find stream 1's byte budget unspent.
     table = interleaved_table([0, 1], range(8, 64))
     table.entries.update(block_table([(3, 1, 7)]).entries)
-    link = [unit_frames(3)]
+    link = [unit_frames(6)]
     case.transmit(streams, {0: table}, link)
     case.writes = config_writes(streams, table)
     rng = random.Random(2021)
     plans = fec_errors(rng)
     plans += three_error_plans(rng)
     assign_plans(case, plans, range(1, sum(link)))
+    # every frame left over takes two errors per codeword
+    spare = [n for n in range(1, sum(link)) if n not in case.tx.frame_errors]
+    for number, flips in zip(spare, two_error_sweep(random.Random(2022), len(spare))):
+        case.tx.frame_errors[number] = flips
     # sync header hits on data blocks: one bit (bad header) and two bits (taken as data)
     first_data_block = case.tx.preamble_blocks + 1
     case.tx.header_errors[(1, first_data_block + 40)] = 0b0001
@@ -414,6 +418,8 @@ def case_fec():
     check_headers(case)
     case.notes.append("error patterns by FEC frame after the LL-CP: "
                       + ", ".join("%d %s" % (n, label) for n, label, _ in case.plans))
+    case.notes.append("FEC frames %d to %d: two errors in each codeword, every symbol in turn"
+                      % (spare[0], spare[-1]))
     case.notes.append("sync header errors: lane 1 one bit, lane 2 two bits, lane 3 one bit, on data blocks")
     case.notes.append("slots 1 to 7 carry stream 3, which a two-pipe design ignores, and slots 8 to 63 "
                       "are interleaved over streams 0 and 1")
@@ -509,6 +515,7 @@ def case_skew():
     table = block_table([(0, 1, 30), (1, 31, 63)])
     case.transmit(streams, {0: table}, [unit_frames(1), unit_frames(1)])
     case.writes = config_writes(streams, table)
+    add_background_errors(case, 304)
     rng = random.Random(31)
     skews = [0, 1, 2, 3]
     rng.shuffle(skews)
@@ -590,6 +597,7 @@ def case_act():
     return_mtp = drop_mtp + 6
     case.transmit(sources(), {0: first, drop_mtp: second, return_mtp: third}, link)
     case.writes = config_writes(case.tx.streams.values(), first)
+    add_background_errors(case, 506)
     case.lanes([5, 5, 5, 5])
     second_at = case.mtp_cycle(drop_mtp - 4)
     third_at = case.mtp_cycle(drop_mtp + 2)
@@ -642,6 +650,7 @@ def bpc_attempt(second_phase):
     case.act_mtp = act_mtp
     case.transmit(bpc_sources(second_phase), {0: BPC_SHARED, act_mtp: BPC_FULL}, BPC_LINK)
     case.writes = config_writes(case.tx.streams.values(), BPC_SHARED)
+    add_background_errors(case, 607)
 
     # Full valid duty up to the ACT MTP and the UHBR20 duty from there on, so that
     # the first two phases stay short and the full-rate stream is what the link carries.
@@ -736,6 +745,7 @@ def case_disable():
     table = block_table([(0, 1, 16), (1, 17, 40)])
     case.transmit(streams, {0: table}, [unit_frames(3)])
     case.writes = config_writes(streams, table)
+    add_background_errors(case, 809)
     case.lanes([0, 0, 0, 0])
     source = case.tx.streams[1]
     off_mtp = (source.begin_mtp[2] + source.end_mtp[2]) // 2
