@@ -767,9 +767,17 @@ module dprx_tb;
       axi.check(ctrl_address, 32'h6, '1, "of a disabled pipe after a write without byte 0");
       register_write(size_address, size);
       register_write(ctrl_address, ctrl);
+
+      // Enabling a pipe whose flush has ended starts no new flush, so its running bit must
+      // read 1 in the first read after the enable. The enable is tried at a few delays.
       if (ctrl[0]) begin
-        repeat (40) @(posedge clk_axi);
-        axi.check(PIPE_STATUS + 12'(16 * p), 32'h1, 32'h1, "running bit after the pipe is enabled again");
+        axi.check(PIPE_STATUS + 12'(16 * p), 32'h1, 32'h1, "running bit in the first read after the enable");
+        for (int delay = 0; delay < 10; delay += 3) begin
+          register_write(ctrl_address, ctrl & ~32'h1);
+          repeat (40 + delay) @(posedge clk_axi);
+          register_write(ctrl_address, ctrl);
+          axi.check(PIPE_STATUS + 12'(16 * p), 32'h1, 32'h1, "running bit in the first read after the enable");
+        end
       end
     end
 
