@@ -1,0 +1,158 @@
+# Stage: clock trees, SRAM clocks on the register tree, clk_axi against clk_core, repair
+source [file dirname [info script]]/backend.tcl
+open_backend_stage $::env(PLACED_DB) 0
+
+set block [ord::get_db_block]
+
+# SRAM clock pins off the tree
+# The tree builder gives macros a tree of their own, which clocked them well ahead of their
+# flops. We take them off here and hang each one on a register leaf of its own clock below.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+    if {![get_property $pin is_clock]} {
+      continue
+    }
+    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+    lappend sram_clocks [list $iterm [$iterm getNet]]
+    $iterm disconnect
+  }
+}
+puts "[llength $sram_clocks] SRAM clock pins taken off the tree"
+
+# Trees
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx12f_ASAP7_75t_L} \
+  -sink_clustering_enable -balance_levels -repair_clock_nets
+
+# SRAM clock pins back on the nearest register leaf
+proc is_flop {inst} {
+  return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
+}
+
+proc leaf_nets {root} {
+  set leaves {}
+  set nets [list $root]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_flop $inst]} {
+        set leaf 1
+      } elseif {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+    if {$leaf} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc driver_location {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getAvgXY]
+    }
+  }
+  return {}
+}
+
+foreach entry $sram_clocks {
+  lassign $entry iterm root
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best NULL
+  set best_distance inf
+  foreach leaf [leaf_nets $root] {
+    lassign [driver_location $leaf] found x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} {
+    error "no register leaf below [$root getName] for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  $iterm connect $best
+  puts [format "%-60s %-6s on %-40s %6.1f um from its buffer" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+}
+
+# Constraints again, now against the built tree
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $root_dir/constraints/dprx_func.sdc
+unset_case_analysis [get_ports {scan_en scan_in[*]}]
+set_propagated_clock [all_clocks]
+
+# clk_axi against clk_core
+# clk_axi has about a tenth of the sinks, so its tree is shallower and arrives early. We
+# delay its root with tree buffers near the port until the two means meet at the slow
+# corner. Using the tree's own cell keeps the match close at the fast corner too. Each
+# measure walks every register, so we size the chain from the first stage's delay.
+set delay_cell BUFx12f_ASAP7_75t_L
+set port_box [[$block findBTerm clk_axi] getBBox]
+set delay_location [list [ord::dbu_to_microns [$port_box xCenter]] \
+  [expr {[ord::dbu_to_microns [$port_box yMin]] - 8.0}]]
+set core_mean [mean_clock_arrival clk_core slow]
+set delay_stages 0
+
+proc add_axi_delay {count} {
+  global delay_cell delay_location delay_stages core_mean
+  for {set i 0} {$i < $count} {incr i} {
+    incr delay_stages
+    insert_buffer -buffer_cell $delay_cell -net [get_nets clk_axi] -location $delay_location \
+      -buffer_name clk_axi_delay -net_name clk_axi_delayed
+  }
+  if {$delay_stages > 30} {
+    error "clk_axi needs more than 30 delay stages"
+  }
+  estimate_parasitics -placement
+  set lead [expr {$core_mean - [mean_clock_arrival clk_axi slow]}]
+  puts [format "clk_axi with %d delay stages: %.1f ps before clk_core" $delay_stages $lead]
+  return $lead
+}
+
+# The first stage gains little, since it takes the long wire to the root off the port's
+# weak driver, so the step is taken from the second.
+set axi_lead [expr {$core_mean - [mean_clock_arrival clk_axi slow]}]
+if {$axi_lead > 8.0} {
+  set first_lead [add_axi_delay 1]
+  set axi_lead [add_axi_delay 1]
+  set stage_delay [expr {$first_lead - $axi_lead}]
+  if {$stage_delay < 2.0} {
+    error "a clk_axi delay stage adds only $stage_delay ps"
+  }
+  set axi_lead [add_axi_delay [expr {int(round($axi_lead / $stage_delay))}]]
+  while {$axi_lead > $stage_delay / 2} {
+    set axi_lead [add_axi_delay 1]
+  }
+}
+detailed_placement
+
+# Repair at both corners
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_corner_slack $::env(FLOW_STAGE)
+source $root_dir/scripts/clock_report.tcl
+save_backend_stage 4_cts

@@ -1,0 +1,82 @@
+# Back end: clock tree, routing, ECO, fill and GDS, hand-off views, the full sign-off run
+
+# This file is read before mk/flow.mk, so it names the placed database and the shared
+# stage inputs itself, and leaves the flow's own variables to recipe time.
+BACKEND_DIR ?= $(BUILD)/backend
+PLACED_DIR ?= $(BUILD)/flow
+BACKEND_THREADS := 4
+ROUTE_THREADS := 8
+BACKEND_COMMON := flow/load.tcl flow/settings.tcl flow/backend.tcl constraints/dprx_func.sdc
+
+.PHONY: cts grt route eco finish views vt-share signoff-run
+
+cts: $(BACKEND_DIR)/4_cts.odb ## clock trees, SRAM clocks, clk_axi balance, repair at both corners
+
+grt: $(BACKEND_DIR)/5_1_grt.odb ## global route, congestion report, repair at global-route parasitics
+
+route: $(BACKEND_DIR)/5_2_route.odb ## detailed route
+
+eco: $(BACKEND_DIR)/5_3_eco.odb ## last setup, hold and slew repair on extracted parasitics, incremental route
+
+finish: $(BACKEND_DIR)/6_final.gds ## fill, final database, DEF, netlist and GDS
+
+# Stages: name, the key and database of the stage before it, threads, and extra inputs
+define backend_stage
+$(BACKEND_DIR)/$(1).key: $(2) FORCE
+	@scripts/flow_key.sh $$@ flow/$(5).tcl $(BACKEND_COMMON) $(6) $(3)
+
+$(BACKEND_DIR)/$(1).odb: $(BACKEND_DIR)/$(1).key | $(3)
+	mkdir -p $(BACKEND_DIR)/logs
+	set -o pipefail; BACKEND_DIR=$(BACKEND_DIR) FLOW_DIR=$(PLACED_DIR) FLOW_STAGE=$(1) PLACED_DB=$(3) \
+	  $$(TIMED) openroad -no_splash -exit -threads $(4) flow/$(5).tcl 2>&1 | tee $(BACKEND_DIR)/logs/$(1).log
+endef
+
+$(eval $(call backend_stage,4_cts,$(PLACED_DIR)/detail_place.key,$(PLACED_DIR)/detail_place.odb,$(BACKEND_THREADS),cts,scripts/clock_report.tcl))
+$(eval $(call backend_stage,5_1_grt,$(BACKEND_DIR)/4_cts.key,$(BACKEND_DIR)/4_cts.odb,$(BACKEND_THREADS),global_route,))
+$(eval $(call backend_stage,5_2_route,$(BACKEND_DIR)/5_1_grt.key,$(BACKEND_DIR)/5_1_grt.odb,$(ROUTE_THREADS),detail_route,))
+$(eval $(call backend_stage,5_3_eco,$(BACKEND_DIR)/5_2_route.key,$(BACKEND_DIR)/5_2_route.odb,$(ROUTE_THREADS),eco,scripts/clock_report.tcl))
+$(eval $(call backend_stage,6_final,$(BACKEND_DIR)/5_3_eco.key,$(BACKEND_DIR)/5_3_eco.odb,$(BACKEND_THREADS),finish,))
+
+# GDS
+# The layer map is the one in the platform's .lyt. KLayout finds the LEFs relative to the
+# DEF's folder, so the .lyt is written next to the DEF with paths from there.
+PLATFORM_DIR_ASAP7 = $(FLOW_HOME)/platforms/asap7
+STREAM_LEFS = $(PLATFORM_DIR_ASAP7)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavour,R L SL,$(PLATFORM_DIR_ASAP7)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(foreach macro,fakeram7_256x34 fakeregfile_64x64 fakeregfile_128x64,$(PLATFORM_DIR_ASAP7)/lef/$(macro).lef)
+STREAM_GDS = $(foreach flavour,R L SL,$(PLATFORM_DIR_ASAP7)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
+$(BACKEND_DIR)/6_final.gds: $(BACKEND_DIR)/6_final.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR_ASAP7)/KLayout/asap7.lyt \
+	  --output $(BACKEND_DIR)/klayout.lyt --lef-files $(STREAM_LEFS) --reference-dir $(BACKEND_DIR)
+	set -o pipefail; GDS_ALLOW_EMPTY='fake.*' $(TIMED) klayout -zz -rd design_name=dprx \
+	  -rd in_def=$(BACKEND_DIR)/6_final.def -rd in_files="$(STREAM_GDS)" -rd seal_file= \
+	  -rd out_file=$@ -rd tech_file=$(BACKEND_DIR)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BACKEND_DIR)/logs/6_final_gds.log
+
+# Hand-off views, each Liberty corner in a session of its own
+VIEW_FILES := $(addprefix $(BACKEND_DIR)/views/,dprx.lef dprx.v dprx.spef dprx.sdc dprx_slow.lib dprx_fast.lib)
+
+views: $(VIEW_FILES) ## LEF abstract, netlist, SPEF, SDC and Liberty at slow and fast
+
+$(BACKEND_DIR)/views/dprx.lef: $(BACKEND_DIR)/6_final.odb flow/views.tcl
+	set -o pipefail; BACKEND_DIR=$(BACKEND_DIR) FLOW_DIR=$(PLACED_DIR) VIEW=abstract \
+	  $(TIMED) openroad -no_splash -exit -threads $(BACKEND_THREADS) flow/views.tcl 2>&1 | tee $(BACKEND_DIR)/logs/views_abstract.log
+
+$(addprefix $(BACKEND_DIR)/views/,dprx.v dprx.spef dprx.sdc): $(BACKEND_DIR)/views/dprx.lef
+
+$(BACKEND_DIR)/views/dprx_%.lib: $(BACKEND_DIR)/views/dprx.lef
+	set -o pipefail; BACKEND_DIR=$(BACKEND_DIR) FLOW_DIR=$(PLACED_DIR) VIEW=$* \
+	  $(TIMED) openroad -no_splash -exit -threads $(BACKEND_THREADS) flow/views.tcl 2>&1 | tee $(BACKEND_DIR)/logs/views_$*.log
+
+# SLVT share of the final database
+vt-share: $(BACKEND_DIR)/6_final.odb ## SLVT share of the cells, fails above 28%
+	VT_DB=$< openroad -no_splash -exit scripts/vt_share.tcl
+
+# Full sign-off run, in the background. The verdict is the last line of the log.
+SIGNOFF_FULL := $(BUILD)/signoff/full
+
+signoff-run: ## full sign-off run in the background, log in build/signoff/full.log
+	mkdir -p $(BUILD)/signoff
+	nohup signoff run signoff/dprx.toml --out $(SIGNOFF_FULL) > $(SIGNOFF_FULL).log 2>&1 & echo $$! > $(SIGNOFF_FULL).pid
+	@echo "signoff runs as process $$(cat $(SIGNOFF_FULL).pid); log in $(SIGNOFF_FULL).log"
