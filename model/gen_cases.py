@@ -779,6 +779,15 @@ def case_resets():
     case.events = [(core_at, "reset_core", hold), (pix_at, "reset_pix", hold), (axi_at, "reset_axi", hold)]
     case.writes += config_writes(streams, table, at=axi_at + hold + 16)
     case.status_pipes = set()
+
+    # Core registers just after the core reset, which clears them, and after the AXI reset,
+    # which keeps them. The running bit depends on the flush and is left out.
+    after_core = [REG_FEC_CORRECTED, REG_FEC_FAILED, REG_PIPE_STATUS, REG_PIPE_STATUS + 0x10]
+    for n, address in enumerate(after_core):
+        case.read(core_at + hold + 100 + 24 * n, address, 0xFFFF0002 if address >= REG_PIPE_STATUS else 0xFFFFFFFF)
+    after_axi = [REG_IRQ_STATUS, REG_LINK_STATUS, REG_PIPE_STATUS, REG_PIPE_STATUS + 0x10]
+    for n, address in enumerate(after_axi):
+        case.read(axi_at + hold + 150 + 24 * n, address, 0x2 if address >= REG_PIPE_STATUS else 0xFFFFFFFF)
     case.run()
     case.notes.append("rst_core_n at %d just after an LL-CP, so the lanes lock again before the next one; "
                       "rst_pix_n at %d; rst_axi_n at %d, then the configuration is written again and the "
