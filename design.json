@@ -104,8 +104,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/dprx_func.sdc",
-      "constraints/dprx_shift.sdc"
+      "constraints/dprx_func.sdc"
     ]
   },
   "goal": {
