@@ -199,7 +199,9 @@ shifter that picks the block at the current bit offset. The offset has 132 value
 The lock machine starts in hunt, at the first valid bit after reset. In hunt, a block whose header is not exactly one of
 the two codes slips the offset by one bit and clears the good count; 16 blocks in a
 row with exact headers lock the lane. In lock, a header that is not exact is a bad
-header, and 4 bad headers in a row return the lane to hunt. While locked, the block
+header, and 4 bad headers in a row return the lane to hunt. The block that carries
+the fourth bad header still leaves the front end, and hunting starts with the next
+block. While locked, the block
 type follows the nearest code, and an invalid header is taken as data. Blocks leave
 the front end only while it is locked.
 

@@ -3,7 +3,7 @@
 SIM_BUILD := $(BUILD)/tb
 SIM_JOBS ?= 4
 SIM_PERIOD_NS := 0.8888
-SIM_RUNS ?= workload fec skew skew_limit act bpc overflow disable resets header_error latency
+SIM_RUNS ?= workload fec skew skew_limit act bpc overflow disable resets header_error latency lock
 
 # RTL in synthesis order, then the macro models and the bench helpers (package first)
 SIM_RTL ?= $(if $(wildcard rtl/files.f),$(shell grep -v '^\s*\(#\|$$\)' rtl/files.f),$(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)))

@@ -111,12 +111,12 @@ class LaneFrontEnd:
             else:
                 bad += 1
                 self.bad_headers += 1
+                # The block with the last bad header still leaves, since the lane was
+                # locked when it arrived. Hunting starts with the next block.
                 if bad == UNLOCK_BLOCKS:
                     locked = False
                     good = 0
                     self.unlock_cycles.append(cycle)
-                    position += BLOCK_BITS
-                    continue
             control = header_distance(header, HEADER_CONTROL) < header_distance(header, HEADER_DATA)
             payload = block_payload(block)
             if control:

@@ -278,7 +278,7 @@ module dprx
     .pipe_overflow    (pipe_overflow),
     .pipe_frame_start (pipe_frame_start),
     .pipe_running     (pipe_running),
-    .pipe_has_slots   (has_slots),
+    .vc_active        (vc_active),
     .clear_corrected  (clear_corrected),
     .clear_failed     (clear_failed),
     .link_status      (link_status),

@@ -18,7 +18,7 @@ module dprx_core_status #(
   input  logic [NUM_PIPES-1:0]    pipe_overflow,
   input  logic [NUM_PIPES-1:0]    pipe_frame_start,
   input  logic [NUM_PIPES-1:0]    pipe_running,
-  input  logic [NUM_PIPES-1:0]    pipe_has_slots,
+  input  logic [191:0]            vc_active,
   input  logic                    clear_corrected,
   input  logic                    clear_failed,
   output logic [4:0]              link_status,
@@ -46,6 +46,22 @@ module dprx_core_status #(
 
   assign axi_edge_next = axi_phase == axi_phase_seen;
 
+  // Pipes with slots in the active table
+  // The bit is read from the register unit's table and not from the framer's snapshot, which a
+  // core reset clears until the next MTP header.
+  logic [NUM_PIPES-1:0] table_has_slots;
+
+  always_comb begin
+    table_has_slots = '0;
+    for (int slot = 1; slot < 64; slot++) begin
+      for (int p = 0; p < NUM_PIPES; p++) begin
+        if (vc_active[3*slot+2] && (vc_active[3*slot +: 2] == 2'(p))) begin
+          table_has_slots[p] = 1'b1;
+        end
+      end
+    end
+  end
+
   // Status levels
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -55,7 +71,7 @@ module dprx_core_status #(
     end else begin
       link_status <= {aligned, locked};
       running_status <= pipe_running;
-      slots_status <= pipe_has_slots;
+      slots_status <= table_has_slots;
     end
   end
 

@@ -45,7 +45,14 @@ module dprx_regs_tb;
   logic [3:0] pipe_overflow = '0;
   logic [3:0] pipe_frame_start = '0;
   logic [3:0] pipe_running = '0;
-  logic [3:0] pipe_has_slots = '0;
+  // Pipes named by an enabled entry of an active table
+  function automatic logic [3:0] table_slots(logic [191:0] table_bits);
+    table_slots = '0;
+    for (int slot = 1; slot < 64; slot++) begin
+      if (table_bits[3*slot+2]) table_slots[table_bits[3*slot +: 2]] = 1'b1;
+    end
+  endfunction
+
 
   // Outputs of each register unit
   typedef struct packed {
@@ -152,7 +159,7 @@ module dprx_regs_tb;
     .pipe_overflow    (pipe_overflow),
     .pipe_frame_start (pipe_frame_start),
     .pipe_running     (pipe_running),
-    .pipe_has_slots   (pipe_has_slots),
+    .vc_active        (full.vc_active),
     .clear_corrected  (full_clear_corrected),
     .clear_failed     (full_clear_failed),
     .link_status      (full_link_status),
@@ -234,7 +241,7 @@ module dprx_regs_tb;
     .pipe_overflow    (pipe_overflow[1:0]),
     .pipe_frame_start (pipe_frame_start[1:0]),
     .pipe_running     (pipe_running[1:0]),
-    .pipe_has_slots   (pipe_has_slots[1:0]),
+    .vc_active        (two_pipe.vc_active),
     .clear_corrected  (two_pipe_clear_corrected),
     .clear_failed     (two_pipe_clear_failed),
     .link_status      (two_pipe_link_status),
@@ -545,7 +552,6 @@ module dprx_regs_tb;
 
     // Pipe status and frame counts
     pipe_running <= #1 4'b0110;
-    pipe_has_slots <= #1 4'b1100;
     for (int p = 0; p < 4; p++) begin
       repeat (p + 1) begin
         @(posedge clk_core);
@@ -556,8 +562,8 @@ module dprx_regs_tb;
     end
     core_cycles(4);
     for (int p = 0; p < 4; p++) begin
-      read_expect(12'h108 + 12'(16 * p), {16'(p + 1), 14'd0, pipe_has_slots[p], pipe_running[p]}, $sformatf("PIPE_STATUS %0d", p));
-      expect_value(two_pipe_read_data, p < 2 ? {16'(p + 1), 14'd0, pipe_has_slots[p], pipe_running[p]} : 32'h0, $sformatf("PIPE_STATUS %0d, two pipes", p));
+      read_expect(12'h108 + 12'(16 * p), {16'(p + 1), 14'd0, table_slots(full.vc_active)[p], pipe_running[p]}, $sformatf("PIPE_STATUS %0d", p));
+      expect_value(two_pipe_read_data, p < 2 ? {16'(p + 1), 14'd0, table_slots(two_pipe.vc_active)[p], pipe_running[p]} : 32'h0, $sformatf("PIPE_STATUS %0d, two pipes", p));
     end
     axi_write(12'h108, 32'hFFFF_FFFF);
     read_expect(12'h108, {16'd1, 16'd0}, "PIPE_STATUS 0 is read-only");
@@ -566,7 +572,7 @@ module dprx_regs_tb;
     core_cycles(65536);
     pipe_frame_start[3] <= #1 1'b0;
     core_cycles(4);
-    read_expect(12'h138, {16'd4, 14'd0, 2'b10}, "PIPE_STATUS 3 frame count wraps");
+    read_expect(12'h138, {16'd4, 14'd0, table_slots(full.vc_active)[3], 1'b0}, "PIPE_STATUS 3 frame count wraps");
 
     // Unmapped addresses
     for (int i = 0; i < 7; i++) begin
