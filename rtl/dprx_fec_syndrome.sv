@@ -124,7 +124,8 @@ module dprx_fec_syndrome
   // Horner step
   // Any beat present is accumulated, because a control beat or one before the first
   // LL-CP only leaves values that the next first beat overwrites. Group 2c + j/2 holds
-  // syndrome j of codeword c.
+  // syndrome j of codeword c. A parity beat is always in phase 0, so the phase term in
+  // the syndrome load only shares the fanout of beat_close out among the groups.
 
   always_comb begin
     for (int codeword = 0; codeword < 2; codeword++) begin

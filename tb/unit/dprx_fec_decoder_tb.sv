@@ -250,10 +250,16 @@ module dprx_fec_decoder_tb;
   endtask
 
   // Output monitor
+  // Outputs are judged from the first edge after reset has acted, since the flip-flops
+  // may start at any value.
+
+  bit reset_seen = 1'b0;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
-    if (data_valid) begin
+    if (!reset_seen) begin
+      reset_seen = reset;
+    end else if (data_valid) begin
       if (expected.size() == 0) begin
         fail("data beat with no frame expected");
       end else begin
