@@ -12,7 +12,7 @@ BACKEND_COMMON := flow/load.tcl flow/settings.tcl flow/backend.tcl constraints/d
 
 cts: $(BACKEND_DIR)/4_cts.odb ## clock trees, SRAM clocks, clk_axi balance, repair at both corners
 
-grt: $(BACKEND_DIR)/5_1_grt.odb ## global route, congestion report, repair at global-route parasitics
+grt: $(BACKEND_DIR)/5_1_grt.odb $(BACKEND_DIR)/reports/congestion_5_1_grt.txt ## global route, congestion report, repair at global-route parasitics
 
 route: $(BACKEND_DIR)/5_2_route.odb ## detailed route
 
@@ -36,6 +36,11 @@ $(eval $(call backend_stage,5_1_grt,$(BACKEND_DIR)/4_cts.key,$(BACKEND_DIR)/4_ct
 $(eval $(call backend_stage,5_2_route,$(BACKEND_DIR)/5_1_grt.key,$(BACKEND_DIR)/5_1_grt.odb,$(ROUTE_THREADS),detail_route,))
 $(eval $(call backend_stage,5_3_eco,$(BACKEND_DIR)/5_2_route.key,$(BACKEND_DIR)/5_2_route.odb,$(ROUTE_THREADS),eco,scripts/clock_report.tcl))
 $(eval $(call backend_stage,6_final,$(BACKEND_DIR)/5_3_eco.key,$(BACKEND_DIR)/5_3_eco.odb,$(BACKEND_THREADS),finish,))
+
+# The router writes a congestion file only where a layer overflows, so the usage table of
+# the log is kept as the report.
+$(BACKEND_DIR)/reports/congestion_5_1_grt.txt: $(BACKEND_DIR)/5_1_grt.odb
+	sed -n '/Final congestion report/,/^Total/p' $(BACKEND_DIR)/logs/5_1_grt.log > $@
 
 # GDS
 # The layer map is the one in the platform's .lyt. KLayout finds the LEFs relative to the

@@ -22,9 +22,12 @@ proc is_macro_pin {pin} {
 set lines [list [format "%-8s %-6s %-9s %6s %8s %8s %8s %8s %10s" clock corner sinks count \
   "min ps" "mean ps" "max ps" "skew ps" "port off"]]
 set means {}
+set slews {}
 foreach clock [lsort [dict keys $all_latencies]] {
   set by_corner {}
   dict for {pin corners} [dict get $all_latencies $clock] {
+    dict set slews $clock [expr {max([get_property $pin slew_max], \
+      [dict exists $slews $clock] ? [dict get $slews $clock] : 0.0)}]
     set kind [expr {[is_macro_pin $pin] ? "macros" : "registers"}]
     set instance [get_full_name [get_cells -of_objects $pin]]
     dict for {corner seconds} $corners {
@@ -58,6 +61,11 @@ foreach clock [lsort [dict keys $all_latencies]] {
         [llength $values] $low $mean $high [expr {$high - $low}] $port_offset]
     }
   }
+}
+
+# Worst slew at a clock pin, over both corners
+dict for {clock slew} $slews {
+  lappend lines [format "%s clock pin slew at most %.1f ps" $clock $slew]
 }
 
 # clk_axi against clk_core
