@@ -28,7 +28,10 @@ set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable -balance_levels -repair_clock_nets
 
-# SRAM clock pins back on the nearest register leaf
+# SRAM clock pins back at the level of the register leaves
+# Each SRAM clock pin loads 25 fF, as much as fifty flops, and hung on a leaf it slowed
+# that leaf's flops past the clock slew limit. So each pin gets a leaf buffer of its own,
+# driven by the same net as the nearest register leaf's buffer.
 proc is_flop {inst} {
   return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
 }
@@ -62,34 +65,59 @@ proc leaf_nets {root} {
   return $leaves
 }
 
-proc driver_location {net} {
+proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      return [$iterm getAvgXY]
+      return $iterm
     }
   }
-  return {}
+  return NULL
 }
 
+set leaf_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set sram_buffers 0
 foreach entry $sram_clocks {
   lassign $entry iterm root
   lassign [$iterm getAvgXY] found pin_x pin_y
   set best NULL
   set best_distance inf
   foreach leaf [leaf_nets $root] {
-    lassign [driver_location $leaf] found x y
+    set driver [driver_of $leaf]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne [$leaf_master getName]} {
+      continue
+    }
+    lassign [$driver getAvgXY] found x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$distance < $best_distance} {
-      set best $leaf
+      set best $driver
       set best_distance $distance
     }
   }
   if {$best eq "NULL"} {
     error "no register leaf below [$root getName] for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
-  $iterm connect $best
-  puts [format "%-60s %-6s on %-40s %6.1f um from its buffer" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+
+  set macro [$iterm getInst]
+  set name clkbuf_sram_[incr sram_buffers]
+  set buffer [odb::dbInst_create $block $leaf_master $name]
+  set clock_net [odb::dbNet_create $block ${name}_net]
+  $clock_net setSigType CLOCK
+  [$buffer findITerm A] connect [[[$best getInst] findITerm A] getNet]
+  [$buffer findITerm Y] connect $clock_net
+  $iterm connect $clock_net
+
+  # The buffer goes a little way out from the pin edge, into the macro's channel.
+  set macro_box [$macro getBBox]
+  set offset [ord::microns_to_dbu 3.0]
+  if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
+    set x [expr {[$macro_box xMin] - $offset - [$leaf_master getWidth]}]
+  } else {
+    set x [expr {[$macro_box xMax] + $offset}]
+  }
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts [format "%-60s %-5s on %s, beside %s" [$macro getName] [[$iterm getMTerm] getName] $name \
+    [[$best getInst] getName]]
 }
 
 # Constraints again, now against the built tree

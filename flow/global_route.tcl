@@ -6,7 +6,6 @@ open_backend_stage $backend_dir/4_cts.odb
 # Every layer keeps a quarter of its tracks back for the detailed router, as in placement.
 set_global_routing_layer_adjustment [join $signal_layers -] 0.25
 
-pin_access
 global_route -congestion_iterations 50 -congestion_report_file $report_dir/congestion_5_1_grt.rpt -verbose
 
 # Repair at global-route parasitics
