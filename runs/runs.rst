@@ -33,3 +33,15 @@ decided something has a record beside this table.
      - 85,094
      - 16,139
      - ``r01_first_synthesis.rst``
+   * - r02
+     - 2b8223f
+     - 2
+     - detailed placement
+     - +64.3
+     - 0
+     - +16.6 (ideal clocks)
+     - n/a
+     - n/a
+     - 67,556
+     - 8,845 + 4,592 macros
+     - ``r02_placement.rst``
