@@ -52,6 +52,7 @@ STREAM_LEFS = $(PLATFORM_DIR_ASAP7)/lef/asap7_tech_1x_201209.lef \
 STREAM_GDS = $(foreach flavour,R L SL,$(PLATFORM_DIR_ASAP7)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 
 $(BACKEND_DIR)/6_final.gds: $(BACKEND_DIR)/6_final.odb
+	mkdir -p $(BACKEND_DIR)/logs
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR_ASAP7)/KLayout/asap7.lyt \
 	  --output $(BACKEND_DIR)/klayout.lyt --lef-files $(STREAM_LEFS) --reference-dir $(BACKEND_DIR)
 	set -o pipefail; GDS_ALLOW_EMPTY='fake.*' $(TIMED) klayout -zz -rd design_name=dprx \
@@ -60,15 +61,19 @@ $(BACKEND_DIR)/6_final.gds: $(BACKEND_DIR)/6_final.odb
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BACKEND_DIR)/logs/6_final_gds.log
 
 # Hand-off views, each Liberty corner in a session of its own
-VIEW_FILES := $(addprefix $(BACKEND_DIR)/views/,dprx.lef dprx.v dprx.spef dprx.sdc dprx_slow.lib dprx_fast.lib)
+VIEW_FILES := $(addprefix $(BACKEND_DIR)/views/,dprx.lef dprx.v dprx.spef dprx_func.sdc dprx_shift.sdc dprx_slow.lib dprx_fast.lib)
 
-views: $(VIEW_FILES) ## LEF abstract, netlist, SPEF, SDC and Liberty at slow and fast
+views: $(VIEW_FILES) ## LEF abstract, netlist, SPEF, SDC of each mode and Liberty at slow and fast
 
 $(BACKEND_DIR)/views/dprx.lef: $(BACKEND_DIR)/6_final.odb flow/views.tcl
 	set -o pipefail; BACKEND_DIR=$(BACKEND_DIR) FLOW_DIR=$(PLACED_DIR) VIEW=abstract \
 	  $(TIMED) openroad -no_splash -exit -threads $(BACKEND_THREADS) flow/views.tcl 2>&1 | tee $(BACKEND_DIR)/logs/views_abstract.log
 
-$(addprefix $(BACKEND_DIR)/views/,dprx.v dprx.spef dprx.sdc): $(BACKEND_DIR)/views/dprx.lef
+$(addprefix $(BACKEND_DIR)/views/,dprx.v dprx.spef dprx_func.sdc): $(BACKEND_DIR)/views/dprx.lef
+
+$(BACKEND_DIR)/views/dprx_shift.sdc: $(BACKEND_DIR)/6_final.odb flow/views.tcl constraints/dprx_shift.sdc
+	set -o pipefail; BACKEND_DIR=$(BACKEND_DIR) FLOW_DIR=$(PLACED_DIR) VIEW=shift \
+	  $(TIMED) openroad -no_splash -exit -threads $(BACKEND_THREADS) flow/views.tcl 2>&1 | tee $(BACKEND_DIR)/logs/views_shift.log
 
 $(BACKEND_DIR)/views/dprx_%.lib: $(BACKEND_DIR)/views/dprx.lef
 	set -o pipefail; BACKEND_DIR=$(BACKEND_DIR) FLOW_DIR=$(PLACED_DIR) VIEW=$* \
