@@ -1,0 +1,26 @@
+# Full sign-off: the whole flow to GDS, the sign-off command and the project's own checks
+# Hours of run time, so it stays out of CI.
+
+SIGNOFF_DIR := $(BUILD)/signoff/full
+FINAL_NETLIST := $(BUILD)/backend/6_final.v
+
+.PHONY: signoff signoff-own
+
+signoff: ## from a clean checkout to GDS, then the sign-off run and the own checks
+	$(MAKE) place
+	$(MAKE) cts grt route eco finish
+	$(MAKE) views
+	signoff run signoff/dprx.toml --out $(SIGNOFF_DIR) 2>&1 | tee $(SIGNOFF_DIR).log
+	$(MAKE) signoff-own
+
+signoff-own: ## the own checks on the final layout and netlist, each also seen to fail
+	$(MAKE) check-floorplan check-floorplan-bad
+	$(MAKE) vt-share
+	$(MAKE) fourstate fourstate-bad
+	$(MAKE) fourstate-netlist NETLIST=$(FINAL_NETLIST)
+	$(MAKE) fourstate-netlist-bad
+	$(MAKE) scan-flush NETLIST=$(FINAL_NETLIST)
+	$(MAKE) scan-flush-bad
+	$(MAKE) latency
+	$(MAKE) latency-netlist NETLIST=$(FINAL_NETLIST)
+	$(MAKE) latency-netlist-bad
