@@ -66,12 +66,14 @@ VIEW_FILES := $(addprefix $(BACKEND_DIR)/views/,dprx.lef dprx.v dprx.spef dprx_f
 views: $(VIEW_FILES) ## LEF abstract, netlist, SPEF, SDC of each mode and Liberty at slow and fast
 
 $(BACKEND_DIR)/views/dprx.lef: $(BACKEND_DIR)/6_final.odb flow/views.tcl
+	mkdir -p $(BACKEND_DIR)/logs
 	set -o pipefail; BACKEND_DIR=$(BACKEND_DIR) FLOW_DIR=$(PLACED_DIR) VIEW=abstract \
 	  $(TIMED) openroad -no_splash -exit -threads $(BACKEND_THREADS) flow/views.tcl 2>&1 | tee $(BACKEND_DIR)/logs/views_abstract.log
 
 $(addprefix $(BACKEND_DIR)/views/,dprx.v dprx.spef dprx_func.sdc): $(BACKEND_DIR)/views/dprx.lef
 
 $(BACKEND_DIR)/views/dprx_shift.sdc: $(BACKEND_DIR)/6_final.odb flow/views.tcl constraints/dprx_shift.sdc
+	mkdir -p $(BACKEND_DIR)/logs
 	set -o pipefail; BACKEND_DIR=$(BACKEND_DIR) FLOW_DIR=$(PLACED_DIR) VIEW=shift \
 	  $(TIMED) openroad -no_splash -exit -threads $(BACKEND_THREADS) flow/views.tcl 2>&1 | tee $(BACKEND_DIR)/logs/views_shift.log
 
