@@ -23,7 +23,7 @@ finish: $(BACKEND_DIR)/6_final.gds ## fill, final database, DEF, netlist and GDS
 # Stages: name, the key and database of the stage before it, threads, and extra inputs
 define backend_stage
 $(BACKEND_DIR)/$(1).key: $(2) FORCE
-	@scripts/flow_key.sh $$@ flow/$(5).tcl $(BACKEND_COMMON) $(6) $(3)
+	@scripts/flow_key.sh $$@ flow/$(5).tcl $(BACKEND_COMMON) $(6) $(2)
 
 $(BACKEND_DIR)/$(1).odb: $(BACKEND_DIR)/$(1).key | $(3)
 	mkdir -p $(BACKEND_DIR)/logs
