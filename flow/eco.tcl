@@ -1,0 +1,64 @@
+# Stage: last setup, hold and slew repair on extracted parasitics, incremental route
+source [file dirname [info script]]/backend.tcl
+open_backend_stage $backend_dir/5_2_route.odb
+set_thread_count 8
+
+set block [ord::get_db_block]
+
+read_corner_parasitics $backend_dir/5_2_route.spef
+
+# Placement before repair
+set placed {}
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Repair
+# Buffer removal is left out, so every change adds or resizes a cell and the nets to
+# reroute are exactly those of new, resized or moved cells.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
+repair_timing -hold -hold_margin 3
+detailed_placement
+
+set changed_nets {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed $name] &&
+      [dict get $placed $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed_nets [$net getName] $net
+    }
+  }
+}
+puts "[dict size $changed_nets] nets touched by the repair"
+
+if {![dict size $changed_nets]} {
+  global_route -end_incremental
+  save_backend_stage 5_3_eco
+  file copy -force $backend_dir/5_2_route.spef $backend_dir/5_3_eco.spef
+} else {
+  dict for {name net} $changed_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental -congestion_report_file $report_dir/congestion_5_3_eco.rpt
+
+    detailed_route -output_drc $report_dir/drc_5_3_eco.rpt -verbose 1
+  puts "router DRC markers: [count_drc_markers $report_dir/drc_5_3_eco.rpt]"
+  check_placement -verbose
+  global_connect
+  save_backend_stage 5_3_eco
+  extract_parasitics_to $backend_dir/5_3_eco.spef
+}
+
+report_corner_slack $::env(FLOW_STAGE)
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/electrical_5_3_eco.txt
+source $root_dir/scripts/clock_report.tcl
