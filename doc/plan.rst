@@ -414,3 +414,12 @@ chains 0 to 4 hold ``clk_core`` flip-flops, chain 5 ``clk_axi`` and chains 6 and
 SDFH has only QN, so chains invert) and stitched by placement after global placement.
 In the RTL, ``scan_out`` is tied low. In ``test_mode`` the reset synchronisers pass
 their reset input straight through, so the tester controls every reset.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``a6adb25`` (``NUM_PIPES`` = 2), and the outline with it:
+a die of 217.296 x 135.81 um and a core of 208.656 x 127.17 um, which gives 48.2%
+utilisation at the floorplan (``floorplan.rst``, ``runs/outline.rst``). A later RTL
+change needs a reason from a report, a review or a failing test, and its commit says
+which.

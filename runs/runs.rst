@@ -45,3 +45,15 @@ decided something has a record beside this table.
      - 67,556
      - 8,845 + 4,592 macros
      - ``r02_placement.rst``
+   * - r03
+     - a6adb25
+     - 2
+     - global route
+     - +9.8
+     - 0
+     - +5.0 (FF)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - ``r03_clock_tree_global_route.rst``
