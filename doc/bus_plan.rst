@@ -28,35 +28,51 @@ Buses
      - M5, M6
      - input register, front-end output register
      - counted in front end (6)
-     - *to be measured*
+     - +325.5 (pins to input register), +145.3 (front ends to deskew)
    * - deskew to FEC
      - 4 x 34
      - along the south edge, from the deskew row to the FEC logic
      - M4 to M6
      - deskew output register (one)
      - 1
-     - *to be measured*
+     - +440.9
    * - FEC and framer to pipes
      - 128 + slot tag
      - centre to east
      - M5 to M7
      - framer station register (one)
      - 1
-     - *to be measured*
+     - +323.8
    * - pixel outputs
      - 144 x P + 3 x P
      - from each pipe's unpacker north to the pins, over the pipe macros
      - M5, M7
      - output register next to the pins
      - none (after the FIFO)
-     - *to be measured*
+     - +548.7 (830 ps output budget)
    * - AXI configuration fan-out
      - about 200
      - register unit (centre) to every unit
      - M4 to M6
      - registered at the source
      - none (configuration)
-     - *to be measured*
+     - +406.7 (into the pixel side, bounded to one core period)
 
-The worst-slack column is filled from the run that measured it, named with its commit
-in ``runs/``.
+Worst slacks are setup slacks in ps at the slow corner, from run r03 (RTL ``a6adb25``)
+at global route, with propagated clocks and global-route parasitics, measured by
+``scripts/bus_slack.tcl`` (``make bus-slack``). The layers are the plan's. Which
+layers each bus is really routed on, and its slack with extracted parasitics, are
+measured once the detailed route is complete, which no run has reached yet.
+
+Counted against the 56-cycle cap, the stations give this budget, and the latency run
+measures 51 cycles end to end on the RTL, the synthesised and the placed netlist:
+
+===============================================  ======
+part of the path                                 cycles
+===============================================  ======
+front end, input register to symbol output       6
+deskew write, read at minimum fill, output       3
+FEC station, frame fill, solve, read, correct    39
+framer lookup and station to the pipes           2
+pipe landing, repacker and FIFO write            3 to 4
+===============================================  ======

@@ -24,3 +24,9 @@ signoff-own: ## the own checks on the final layout and netlist, each also seen t
 	$(MAKE) latency
 	$(MAKE) latency-netlist NETLIST=$(FINAL_NETLIST)
 	$(MAKE) latency-netlist-bad
+
+.PHONY: bus-slack
+BUS_DB ?= $(BUILD)/backend/5_1_grt.odb
+
+bus-slack: ## worst setup slack of each long bus of the bus plan (BUS_DB=, optional BUS_SPEF=)
+	BUS_DB=$(BUS_DB) FLOW_DIR=$(BUILD)/flow openroad -no_splash -exit scripts/bus_slack.tcl
