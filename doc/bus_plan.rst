@@ -72,7 +72,6 @@ part of the path                                 cycles
 ===============================================  ======
 front end, input register to symbol output       6
 deskew write, read at minimum fill, output       3
-FEC station, frame fill, solve, read, correct    39
-framer lookup and station to the pipes           2
-pipe landing, repacker and FIFO write            3 to 4
+FEC station, frame fill, solve, read, correct    38
+framer, station, pipe landing and FIFO write     4 (5 for residue bytes)
 ===============================================  ======
