@@ -415,6 +415,20 @@ SDFH has only QN, so chains invert) and stitched by placement after global place
 In the RTL, ``scan_out`` is tied low. In ``test_mode`` the reset synchronisers pass
 their reset input straight through, so the tester controls every reset.
 
+Clock trees
+-----------
+
+The clock trees are built on the placed design (``flow/cts.tcl``) with BUFx12f
+buffers and clock wires estimated on M5, whose resistance is far below the platform's
+default estimate. Each SRAM clock pin (25 fF) is taken off the tree while it is built
+and then gets a leaf buffer of its own beside the nearest register leaf. Hung straight
+on a register leaf, the SRAM pins pushed 25 register clock pins past the kit's 60 ps
+clock slew limit. ``clk_axi`` enters on its own pin and reaches its 507 registers about
+211 ps sooner than ``clk_core`` reaches its 6,462, so its root gets a chain of 14
+delay stages. The two means are then within 12 ps at both corners, which keeps the
+timed paths between the two domains balanced. Run r03 gives the insertion delay and
+skew of each tree.
+
 RTL freeze
 ----------
 
