@@ -77,7 +77,8 @@ database. It takes about 35 minutes on 15 cores.
 | `make latency` | worst lane-word-to-FIFO latency, fails above 56 cycles |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make synth`, `make place` | ORFS synthesis, then our stages to detailed placement |
-| `make cts route finish` | clock tree, routing, fill and GDS |
+| `make cts grt route eco finish` | clock tree, global and detailed route, ECO, fill and GDS |
+| `make views` | hand-off views: LEF, Liberty per corner, netlist, SPEF, SDC per mode |
 | `make signoff` | everything from a clean checkout to GDS, the full sign-off run and the own scripts (hours) |
 
 `build/` holds every output and is not committed.
