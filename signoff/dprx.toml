@@ -40,3 +40,37 @@ scheme = "reset"
 from = ["rst_core_n", "rst_axi_n", "rst_pix_n"]
 modes = ["func"]
 reason = "each reset port enters its own domain's reset synchroniser"
+
+# Pixel clock crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_pipe[*].u_pipe.u_repacker.write_pointer_gray", "g_pipe[*].u_pipe.u_unpacker.read_pointer_gray", "g_pipe[*].u_pipe.u_flush.core_busy", "g_pipe[*].u_pipe.u_flush.pix_flush", "g_pipe[*].u_pipe.u_flush.pix_seen", "u_regs.pipe_enable"]
+reason = "Gray-coded FIFO pointers, the flush handshake and the pipe enable, each into a two-flop synchroniser"
+
+[[crossing]]
+scheme = "other"
+from = ["g_pipe[*].u_pipe.u_flush.state"]
+to = ["g_pipe[*].u_pipe.u_flush.u_core_to_pix.stage1"]
+reason = "the flush request is the decode of ENTER (2'b01) from a state register whose other codes are 2'b00 and 2'b10, so no change of state makes the decode pulse falsely; it is held until the pixel side acknowledges through its own synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_pipe[*].u_pipe.u_fifo.frame_start_bits"]
+to = ["g_pipe[*].u_pipe.u_fifo.read_frame_start"]
+reason = "frame-start bits of FIFO entries, read only at entries that the synchronised write pointer shows as written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.pipe_height", "u_regs.pipe_width", "u_regs.pipe_bpc"]
+reason = "pipe configuration, held while the pipe is disabled and taken on the pixel side only while the synchronised enable is low"
+
+# Ports with fixed or ignored bits
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp", "axi_rresp"]
+reason = "every AXI response is OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]", "axi_wdata[15]", "axi_wdata[31]"]
+reason = "address bits 1:0 are ignored, and no register has a field at data bit 15 or 31"
