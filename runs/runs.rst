@@ -57,3 +57,15 @@ decided something has a record beside this table.
      - n/a
      - n/a
      - ``r03_clock_tree_global_route.rst``
+   * - r04
+     - a6adb25
+     - 2
+     - sign-off logic checks on the placed design
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 66,637
+     - n/a
+     - ``r04_signoff_placed.rst``
