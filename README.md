@@ -18,7 +18,8 @@ FIFO macros in the east. Grey boxes are SRAMs.*
 with it (217.296 x 135.81 um). The testbench passes on the RTL and the sign-off's
 function checks (design, bench, coverage, mutants) pass. The design is placed at the
 real clock with every clock met, and the clock tree and global route meet setup at
-the slow corner. Detailed routing, the GDS and the complete sign-off run are the open
+the slow corner and hold at the fast one. On the placed design the sign-off's size,
+structure, crossings, equiv, rtl and gatesim checks pass (run r04). Detailed routing, the GDS and the complete sign-off run are the open
 work: no SIGNOFF verdict exists yet, so every layout, timing and power item below that
 says *open* is unmeasured. `signoff/pending` lists what is known to be missing.
 
