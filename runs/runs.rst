@@ -69,3 +69,15 @@ decided something has a record beside this table.
      - 66,637
      - n/a
      - ``r04_signoff_placed.rst``
+   * - r05
+     - a6adb25
+     - 2
+     - detailed route, third iteration (not finished)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 3,959 router markers after iteration 2
+     - n/a
+     - n/a
+     - ``r05_detailed_route.rst``
