@@ -19,7 +19,8 @@ with it (217.296 x 135.81 um). The testbench passes on the RTL and the sign-off'
 function checks (design, bench, coverage, mutants) pass. The design is placed at the
 real clock with every clock met, and the clock tree and global route meet setup at
 the slow corner and hold at the fast one. On the placed design the sign-off's size,
-structure, crossings, equiv, rtl and gatesim checks pass (run r04). Detailed routing, the GDS and the complete sign-off run are the open
+structure, crossings, equiv, rtl and gatesim checks pass (run r04). Detailed routing (run r05 stopped in its fourth iteration with 3,959 router markers
+left, and signals on M2 to M7 only), the GDS and the complete sign-off run are the open
 work: no SIGNOFF verdict exists yet, so every layout, timing and power item below that
 says *open* is unmeasured. `signoff/pending` lists what is known to be missing.
 
