@@ -35,6 +35,7 @@ module dprx_pipe_flush (
   logic         core_flush_at_pix;
   logic         core_busy;
   logic         core_busy_at_pix;
+  logic         flush_request;
 
   // Core side
   always_ff @(posedge core_clock) begin
@@ -73,6 +74,16 @@ module dprx_pipe_flush (
     end
   end
 
+  // The request to the pixel side leaves a register of its own, so that only a
+  // flop output enters the synchroniser; it follows ENTER one cycle late.
+  always_ff @(posedge core_clock) begin
+    if (core_reset) begin
+      flush_request <= 1'b1;
+    end else begin
+      flush_request <= state == ENTER;
+    end
+  end
+
   assign core_flush = state != IDLE;
   assign running = enable & ~core_flush;
 
@@ -91,7 +102,7 @@ module dprx_pipe_flush (
   ) u_core_to_pix (
     .clk   (pix_clock),
     .reset (pix_reset),
-    .d     ({state == ENTER, core_busy}),
+    .d     ({flush_request, core_busy}),
     .q     ({core_flush_at_pix, core_busy_at_pix})
   );
 

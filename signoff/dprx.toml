@@ -44,14 +44,8 @@ reason = "each reset port enters its own domain's reset synchroniser"
 # Pixel clock crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["g_pipe[*].u_pipe.u_repacker.write_pointer_gray", "g_pipe[*].u_pipe.u_unpacker.read_pointer_gray", "g_pipe[*].u_pipe.u_flush.core_busy", "g_pipe[*].u_pipe.u_flush.pix_flush", "g_pipe[*].u_pipe.u_flush.pix_seen", "u_regs.pipe_enable"]
-reason = "Gray-coded FIFO pointers, the flush handshake and the pipe enable, each into a two-flop synchroniser"
-
-[[crossing]]
-scheme = "other"
-from = ["g_pipe[*].u_pipe.u_flush.state"]
-to = ["g_pipe[*].u_pipe.u_flush.u_core_to_pix.stage1"]
-reason = "the flush request is the decode of ENTER (2'b01) from a state register whose other codes are 2'b00 and 2'b10, so no change of state makes the decode pulse falsely; it is held until the pixel side acknowledges through its own synchroniser"
+from = ["g_pipe[*].u_pipe.u_repacker.write_pointer_gray", "g_pipe[*].u_pipe.u_unpacker.read_pointer_gray", "g_pipe[*].u_pipe.u_flush.flush_request", "g_pipe[*].u_pipe.u_flush.core_busy", "g_pipe[*].u_pipe.u_flush.pix_flush", "g_pipe[*].u_pipe.u_flush.pix_seen", "u_regs.pipe_enable"]
+reason = "Gray-coded FIFO pointers, the flush request and handshake registers and the pipe enable, each from a flop into a two-flop synchroniser"
 
 [[crossing]]
 scheme = "qualified"
