@@ -437,3 +437,14 @@ a die of 217.296 x 135.81 um and a core of 208.656 x 127.17 um, which gives 48.2
 utilisation at the floorplan (``floorplan.rst``, ``runs/outline.rst``). A later RTL
 change needs a reason from a report, a review or a failing test, and its commit says
 which.
+
+Changes since the freeze:
+
+==========  ===============================================================  ==================================
+commit      change                                                           reason
+==========  ===============================================================  ==================================
+``053be6a`` the pipe flush request leaves a flop of its own before its       a decode of the flush state fed
+            synchroniser (one core cycle later than before)                  the synchroniser, so the crossing
+                                                                             could only be listed as unchecked
+                                                                             (``runs/r04``)
+==========  ===============================================================  ==================================
