@@ -51,7 +51,24 @@ if {![dict size $changed_nets]} {
   }
   global_route -end_incremental -congestion_report_file $report_dir/congestion_5_3_eco.rpt
 
-    detailed_route -output_drc $report_dir/drc_5_3_eco.rpt -verbose 1
+  # The router can stop on a pin without an access point (DRT-1231) on a net that the
+  # repair did not touch. We then take that net's wire up too and route again.
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $report_dir/drc_5_3_eco.rpt -verbose 1} message]} {
+      break
+    }
+    if {$attempt > 5 || ![regexp {Pin (\S+) does not have access point} $message -> pin]} {
+      error $message
+    }
+    set iterm [$block findITerm $pin]
+    set net [expr {$iterm ne "NULL" ? [$iterm getNet] : [[$block findBTerm $pin] getNet]}]
+    puts "attempt $attempt stopped at pin $pin, rerouting net [$net getName]"
+    global_route -start_incremental
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental
+  }
   puts "router DRC markers: [count_drc_markers $report_dir/drc_5_3_eco.rpt]"
   check_placement -verbose
   global_connect

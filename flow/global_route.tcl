@@ -4,7 +4,11 @@ open_backend_stage $backend_dir/4_cts.odb
 
 # Routing resources
 # Every layer keeps a quarter of its tracks back for the detailed router, as in placement.
+# M2 and M3 keep more, because they carry the pin escapes: the r05 route spent its time
+# on M2 end-of-line keep-outs and M3 spacing in the cell rows.
 set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.35
 
 global_route -congestion_iterations 50 -congestion_report_file $report_dir/congestion_5_1_grt.rpt -verbose
 
