@@ -696,6 +696,7 @@ module dprx_tb;
     logic [31:0] data;
     logic [31:0] previous;
     bit          same_edge;
+    logic [31:0] active_table [8];
     logic [11:0] unmapped [4] = '{12'h018, 12'h0FC, 12'h300, 12'hFFC};
 
     // Identity, unmapped and read-only addresses
@@ -709,9 +710,23 @@ module dprx_tb;
     end
     for (int k = 0; k < 8; k++) begin
       axi.read(VC_ACTIVE + 12'(4 * k), previous);
+      active_table[k] = previous;
       axi.write(VC_ACTIVE + 12'(4 * k), ~previous);
       axi.check(VC_ACTIVE + 12'(4 * k), previous, '1, "after a write to the read-only table");
       axi.check(VC_SHADOW + 12'(4 * k), shadow_vc[k], '1, "at the end");
+    end
+
+    // Has-slots bit against the active table
+    // The lanes are idle by now, so no ACT can change the table between these reads.
+    for (int p = 0; p < pipes; p++) begin
+      bit owns_slot;
+      logic [3:0] field;
+      owns_slot = 0;
+      for (int slot = 1; slot < 64; slot++) begin
+        field = active_table[slot / 8][4 * (slot % 8) +: 4];
+        if (field[2] && int'(field[1:0]) == p) owns_slot = 1;
+      end
+      axi.check(PIPE_STATUS + 12'(16 * p), {30'b0, owns_slot, 1'b0}, 32'h2, "has-slots bit against VC_ACTIVE at the end");
     end
 
     // Interrupt output against status and enable
