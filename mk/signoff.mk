@@ -10,8 +10,10 @@ signoff: ## from a clean checkout to GDS, then the sign-off run and the own chec
 	$(MAKE) place
 	$(MAKE) cts grt route eco finish
 	$(MAKE) views
-	signoff run signoff/dprx.toml --out $(SIGNOFF_DIR) 2>&1 | tee $(SIGNOFF_DIR).log
-	$(MAKE) signoff-own
+	mkdir -p $(BUILD)/signoff
+	signoff run signoff/dprx.toml --out $(SIGNOFF_DIR) > $(SIGNOFF_DIR).log 2>&1; \
+	  status=$$?; tail -3 $(SIGNOFF_DIR).log; \
+	  $(MAKE) signoff-own && exit $$status
 
 signoff-own: ## the own checks on the final layout and netlist, each also seen to fail
 	$(MAKE) check-floorplan check-floorplan-bad

@@ -46,8 +46,49 @@ set buses [list \
   "pixel outputs" [list -to [get_ports {pix_data[*] pix_valid[*] pix_sof[*] pix_eol[*]}]] \
   "AXI configuration fan-out" [list -from $regs_out -to $others_in]]
 
+# Routed wire of a net by layer, in um
+proc layer_lengths {net_name} {
+  set lengths {}
+  set net [[ord::get_db_block] findNet $net_name]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+    return $lengths
+  }
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  set previous {}
+  while {1} {
+    set opcode [$decoder next]
+    if {$opcode == $odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    set layer [[$decoder getLayer] getName]
+    if {$opcode == $odb::dbWireDecoder_PATH || $opcode == $odb::dbWireDecoder_JUNCTION ||
+        $opcode == $odb::dbWireDecoder_SHORT || $opcode == $odb::dbWireDecoder_VWIRE} {
+      set previous {}
+    } elseif {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+      set point [$decoder getPoint]
+      if {[llength $previous] && [lindex $previous 0] eq $layer} {
+        set length [expr {(abs([lindex $point 0] - [lindex $previous 1]) +
+                           abs([lindex $point 1] - [lindex $previous 2])) / double($units)}]
+        dict incr lengths $layer 0
+        dict set lengths $layer [expr {[dict get $lengths $layer] + $length}]
+      }
+      set previous [list $layer {*}[lrange $point 0 1]]
+    } elseif {$opcode == $odb::dbWireDecoder_VIA || $opcode == $odb::dbWireDecoder_TECH_VIA} {
+      # The path goes on from the via's point on the layer the via leads to
+      if {[llength $previous]} {
+        set previous [list $layer {*}[lrange $previous 1 2]]
+      }
+    }
+  }
+  return $lengths
+}
+
+# The layers of a bus are summed over the nets of its twenty worst paths.
+set routed [expr {[info exists ::env(BUS_SPEF)]}]
 foreach {bus arguments} $buses {
-  set paths [find_timing_paths {*}$arguments -path_delay max -group_path_count 1]
+  set paths [find_timing_paths {*}$arguments -path_delay max -group_path_count 20 -endpoint_path_count 1]
   if {![llength $paths]} {
     puts [format "%-28s no path found" $bus]
     exit 1
@@ -55,4 +96,32 @@ foreach {bus arguments} $buses {
   set path [lindex $paths 0]
   puts [format "%-28s worst slack %8.1f ps  %s -> %s" $bus [get_property $path slack] \
     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  if {!$routed} {
+    continue
+  }
+  set nets {}
+  foreach path $paths {
+    foreach pin [get_property $path pins] {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net ne ""} {
+        dict set nets [get_full_name $net] 1
+      }
+    }
+  }
+  set totals {}
+  foreach net_name [dict keys $nets] {
+    dict for {layer length} [layer_lengths $net_name] {
+      dict incr totals $layer 0
+      dict set totals $layer [expr {[dict get $totals $layer] + $length}]
+    }
+  }
+  if {![dict size $totals]} {
+    puts "  $bus: no routed wire found on [dict size $nets] nets"
+    exit 1
+  }
+  set text {}
+  foreach layer [lsort [dict keys $totals]] {
+    lappend text [format "%s %.0f" $layer [dict get $totals $layer]]
+  }
+  puts [format "  routed on (um over %d nets of its %d worst paths): %s" [dict size $nets] [llength $paths] [join $text ", "]]
 }
