@@ -20,7 +20,22 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 3
+
+# Only new and resized cells are legalised. The others are locked meanwhile, so their
+# routed pins keep the access they had.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placed $name] &&
+      [lindex [dict get $placed $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 
 set changed_nets {}
 foreach inst [$block getInsts] {
@@ -57,7 +72,18 @@ if {![dict size $changed_nets]} {
     if {![catch {detailed_route -output_drc $report_dir/drc_5_3_eco.rpt -verbose 1} message]} {
       break
     }
-    if {$attempt > 5 || ![regexp {Pin (\S+) does not have access point} $message -> pin]} {
+    # The error carries only its number, and the pin is named in the stage's log
+    set pin ""
+    if {[string match *DRT-1231* $message]} {
+      flush stdout
+      after 2000
+      set log [open $backend_dir/logs/$::env(FLOW_STAGE).log]
+      foreach line [split [read $log] \n] {
+        regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin
+      }
+      close $log
+    }
+    if {$attempt > 5 || $pin eq ""} {
       error $message
     }
     set iterm [$block findITerm $pin]

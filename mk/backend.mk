@@ -25,7 +25,10 @@ define backend_stage
 $(BACKEND_DIR)/$(1).key: $(2) FORCE
 	@scripts/flow_key.sh $$@ flow/$(5).tcl $(BACKEND_COMMON) $(6) $(2)
 
+# The key is taken again as the stage starts, so an input edited while earlier stages ran
+# is keyed as the stage read it.
 $(BACKEND_DIR)/$(1).odb: $(BACKEND_DIR)/$(1).key | $(3)
+	@scripts/flow_key.sh $(BACKEND_DIR)/$(1).key flow/$(5).tcl $(BACKEND_COMMON) $(6) $(2)
 	mkdir -p $(BACKEND_DIR)/logs
 	set -o pipefail; BACKEND_DIR=$(BACKEND_DIR) FLOW_DIR=$(PLACED_DIR) FLOW_STAGE=$(1) PLACED_DB=$(3) \
 	  $$(TIMED) openroad -no_splash -exit -threads $(4) flow/$(5).tcl 2>&1 | tee $(BACKEND_DIR)/logs/$(1).log
