@@ -1,6 +1,6 @@
 # Stage: fill, final database, DEF and netlist
 source [file dirname [info script]]/backend.tcl
-open_backend_stage $backend_dir/5_3_eco.odb
+open_backend_stage $backend_dir/5_4_clean.odb
 
 # Fill
 # Plain fillers close every gap in every row and leave the taps where they are. Each gap

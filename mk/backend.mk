@@ -8,7 +8,7 @@ BACKEND_THREADS := 4
 ROUTE_THREADS := 8
 BACKEND_COMMON := flow/load.tcl flow/settings.tcl flow/backend.tcl constraints/dprx_func.sdc
 
-.PHONY: cts grt route eco finish views vt-share signoff-run
+.PHONY: cts grt route eco clean-route finish views vt-share signoff-run
 
 cts: $(BACKEND_DIR)/4_cts.odb ## clock trees, SRAM clocks, clk_axi balance, repair at both corners
 
@@ -17,6 +17,8 @@ grt: $(BACKEND_DIR)/5_1_grt.odb $(BACKEND_DIR)/reports/congestion_5_1_grt.txt ##
 route: $(BACKEND_DIR)/5_2_route.odb ## detailed route
 
 eco: $(BACKEND_DIR)/5_3_eco.odb ## last setup, hold and slew repair on extracted parasitics, incremental route
+
+clean-route: $(BACKEND_DIR)/5_4_clean.odb ## reroute the nets of any marker that the ECO route left
 
 finish: $(BACKEND_DIR)/6_final.gds ## fill, final database, DEF, netlist and GDS
 
@@ -38,7 +40,8 @@ $(eval $(call backend_stage,4_cts,$(PLACED_DIR)/detail_place.key,$(PLACED_DIR)/d
 $(eval $(call backend_stage,5_1_grt,$(BACKEND_DIR)/4_cts.key,$(BACKEND_DIR)/4_cts.odb,$(BACKEND_THREADS),global_route,))
 $(eval $(call backend_stage,5_2_route,$(BACKEND_DIR)/5_1_grt.key,$(BACKEND_DIR)/5_1_grt.odb,$(ROUTE_THREADS),detail_route,))
 $(eval $(call backend_stage,5_3_eco,$(BACKEND_DIR)/5_2_route.key,$(BACKEND_DIR)/5_2_route.odb,$(ROUTE_THREADS),eco,scripts/clock_report.tcl))
-$(eval $(call backend_stage,6_final,$(BACKEND_DIR)/5_3_eco.key,$(BACKEND_DIR)/5_3_eco.odb,$(BACKEND_THREADS),finish,))
+$(eval $(call backend_stage,5_4_clean,$(BACKEND_DIR)/5_3_eco.key,$(BACKEND_DIR)/5_3_eco.odb,$(ROUTE_THREADS),route_clean,scripts/clock_report.tcl))
+$(eval $(call backend_stage,6_final,$(BACKEND_DIR)/5_4_clean.key,$(BACKEND_DIR)/5_4_clean.odb,$(BACKEND_THREADS),finish,))
 
 # The router writes a congestion file only where a layer overflows, so the usage table of
 # the log is kept as the report.

@@ -8,7 +8,7 @@ FINAL_NETLIST := $(BUILD)/backend/6_final.v
 
 signoff: ## from a clean checkout to GDS, then the sign-off run and the own checks
 	$(MAKE) place
-	$(MAKE) cts grt route eco finish
+	$(MAKE) cts grt route eco clean-route finish
 	$(MAKE) views
 	mkdir -p $(BUILD)/signoff
 	signoff run signoff/dprx.toml --out $(SIGNOFF_DIR) > $(SIGNOFF_DIR).log 2>&1; \
