@@ -21,6 +21,24 @@ repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 3
 
+# Shift-mode hold
+# The shift SDC times the scan inputs and the reset ports from each domain's mean clock
+# arrival with no minimum delay, and the reset ports then have a removal check at their
+# synchronisers. The functional SDC leaves both out, so they are added here as the shift
+# SDC states them, and hold is repaired again.
+set reset_ports [get_ports {rst_core_n rst_axi_n rst_pix_n}]
+reset_path -hold -from $reset_ports
+foreach {clock ports} {
+  clk_core {rst_core_n scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}
+  clk_axi {rst_axi_n scan_in[5]}
+  clk_pix {rst_pix_n scan_in[6] scan_in[7]}
+} {
+  set_input_delay {*}[at_mean_arrival $clock] -min 0 [get_ports $ports]
+}
+report_checks -path_delay min -from [concat $reset_ports [get_ports {scan_in[*]}]] -format end -group_path_count 5
+repair_timing -hold -hold_margin 3
+report_checks -path_delay min -from [concat $reset_ports [get_ports {scan_in[*]}]] -format end -group_path_count 5
+
 # Only new and resized cells are legalised. The others are locked meanwhile, so their
 # routed pins keep the access they had.
 set locked {}

@@ -47,10 +47,9 @@ set buses [list \
   "AXI configuration fan-out" [list -from $regs_out -to $others_in]]
 
 # Routed wire of a net by layer, in um
-proc layer_lengths {net_name} {
+proc layer_lengths {net} {
   set lengths {}
-  set net [[ord::get_db_block] findNet $net_name]
-  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+  if {[$net getWire] eq "NULL"} {
     return $lengths
   }
   set units [[ord::get_db_block] getDbUnitsPerMicron]
@@ -71,7 +70,9 @@ proc layer_lengths {net_name} {
       if {[llength $previous] && [lindex $previous 0] eq $layer} {
         set length [expr {(abs([lindex $point 0] - [lindex $previous 1]) +
                            abs([lindex $point 1] - [lindex $previous 2])) / double($units)}]
-        dict incr lengths $layer 0
+        if {![dict exists $lengths $layer]} {
+          dict set lengths $layer 0.0
+        }
         dict set lengths $layer [expr {[dict get $lengths $layer] + $length}]
       }
       set previous [list $layer {*}[lrange $point 0 1]]
@@ -99,19 +100,31 @@ foreach {bus arguments} $buses {
   if {!$routed} {
     continue
   }
-  set nets {}
+  # Pins first, then nets: a net query between two path reads can free the path ends
+  set pins {}
   foreach path $paths {
-    foreach pin [get_property $path pins] {
-      set net [get_nets -quiet -of_objects $pin]
-      if {$net ne ""} {
-        dict set nets [get_full_name $net] 1
-      }
+    foreach point [get_property $path points] {
+      lappend pins [get_property $point pin]
+    }
+  }
+  set nets {}
+  foreach pin [lsort -unique $pins] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne "" && $net ne "NULL"} {
+      dict set nets [get_full_name $net] [sta::sta_to_db_net $net]
     }
   }
   set totals {}
-  foreach net_name [dict keys $nets] {
-    dict for {layer length} [layer_lengths $net_name] {
-      dict incr totals $layer 0
+  set unrouted 0
+  dict for {net_name net} $nets {
+    set lengths [layer_lengths $net]
+    if {![dict size $lengths]} {
+      incr unrouted
+    }
+    dict for {layer length} $lengths {
+      if {![dict exists $totals $layer]} {
+        dict set totals $layer 0.0
+      }
       dict set totals $layer [expr {[dict get $totals $layer] + $length}]
     }
   }
@@ -123,5 +136,6 @@ foreach {bus arguments} $buses {
   foreach layer [lsort [dict keys $totals]] {
     lappend text [format "%s %.0f" $layer [dict get $totals $layer]]
   }
-  puts [format "  routed on (um over %d nets of its %d worst paths): %s" [dict size $nets] [llength $paths] [join $text ", "]]
+  puts [format "  routed on (um over %d nets of its %d worst paths, %d with no wire): %s" \
+    [dict size $nets] [llength $paths] $unrouted [join $text ", "]]
 }
