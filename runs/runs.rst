@@ -81,3 +81,15 @@ decided something has a record beside this table.
      - n/a
      - n/a
      - ``r05_detailed_route.rst``
+   * - r06
+     - 9ed4265 (RTL 053be6a)
+     - 2
+     - GDS and the complete sign-off run
+     - +6.6 (sign-off, func SS)
+     - 0 (func); shift hold and removal miss
+     - +1.0 (func FF); -39.6 hold, -75.6 removal (shift SS)
+     - 0
+     - 0 router markers; sign-off drc passes
+     - 65,928
+     - 13,774 with macros (52%)
+     - ``r06_first_full_pass.rst``

@@ -7,22 +7,22 @@ splits the MTP time slots into streams and hands each stream to the scaler as fo
 pixels per pixel clock. It is one flat block (`dprx`) on ASAP7 at 1.125 GHz, with two
 stream pipes (`NUM_PIPES` = 2), 14 SRAM macros and every pin on the north edge.
 
-![dprx after detailed placement](doc/images/dprx_placed.png)
+![dprx routed](runs/r06_routed.png)
 
-*Placement of run r02 (RTL of commit `a6adb25`): lane front ends (orange) under the lane pins in the
-north-west, deskew macros along the south-west edge (blue logic), FEC decoder (purple)
-along the south, framer and registers (green) in the middle, stream pipes (red) and their
-FIFO macros in the east. Grey boxes are SRAMs.*
+*Signal wire of the final GDS of run r06 (M2 light blue, M3 green, M4 orange, M5 red, M6
+purple, M7 dark blue). Lane front ends sit under the lane pins in the north-west, the
+deskew SRAMs along the south-west edge, the FEC decoder and its register files along the
+south, the framer and registers in the middle, and the stream pipes with their FIFO
+register files in the east. The SRAMs have no GDS of their own and show as gaps.*
 
-**Status: not signed off.** The RTL is frozen at commit `a6adb25`, and the outline
-with it (217.296 x 135.81 um). The testbench passes on the RTL and the sign-off's
-function checks (design, bench, coverage, mutants) pass. The design is placed at the
-real clock with every clock met, and the clock tree and global route meet setup at
-the slow corner and hold at the fast one. On the placed design the sign-off's size,
-structure, crossings, equiv, rtl and gatesim checks pass (run r04). Detailed routing (run r05 stopped in its fourth iteration with 3,959 router markers
-left, and signals on M2 to M7 only), the GDS and the complete sign-off run are the open
-work: no SIGNOFF verdict exists yet, so every layout, timing and power item below that
-says *open* is unmeasured. `signoff/pending` lists what is known to be missing.
+**Status: not signed off.** Run r06 took the RTL of commit `053be6a` to GDS and through
+the complete sign-off run in both modes. Every check passes except `slack` in the
+`shift` mode: the scan inputs miss hold at their first scan flops by up to 39.6 ps and
+the reset ports miss removal at their synchronisers by up to 75.6 ps, both at SS,
+because the flow repaired hold against the functional constraints only. The ECO now
+repairs shift-mode hold as well (run r07). `signoff/pending` lists every open item.
+The RTL was frozen at commit `a6adb25` with the outline (217.296 x 135.81 um); one
+change since then, with its reason, is listed in `doc/plan.rst`.
 
 ## Targets
 
@@ -31,19 +31,19 @@ figure that rests on the SRAMs' typical-only views is an estimate (marked *est.*
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.125 GHz, setup uncertainty 25 ps | setup WNS +64.3 ps at placement, +11.7 ps after the clock tree, +9.8 ps at global route (*est.*: SRAM paths) | r02, r03 |
-| AXI clock | 562.5 MHz, generated from `clk_core`, 50 ps | +111.3 ps at placement, +25.6 ps at global route | r02, r03 |
-| pixel clock | up to 600 MHz, asynchronous, 50 ps | +555.7 ps at placement, +464.3 ps at global route | r02, r03 |
-| hold | 8 ps, slow and fast corners | +5.0 ps at the fast corner at global route (before extraction) | r03 |
-| port budgets | lanes 310 ps in, pixels 830 ps out, AXI 980 ps | in the constraints; `signoff --early` passes sdc and constrained | r02 |
-| modes | `func` and `shift`, full scan, clock gating | both SDCs; 8 chains flushed on the placed netlist | r02 |
-| outline | 1.6:1, north edge long, 48% at the floorplan | 217.296 x 135.81 um, 48.2% | r02 |
-| layers | signals M1 to M7, power M8 and M9 | global route uses M2 to M7 (M7 at 0.3%); final check *open* | r03 |
-| static IR drop | 3% per rail, SRAMs at 4 mW | *open* (needs the routed layout) | |
-| SLVT share | at most 28% of cells | 0% at placement, 0.3% at global route | r02, r03 |
-| latency | at most 56 core cycles | 51 on the RTL, the synthesised and the placed netlist | r02 |
+| core clock | 1.125 GHz, setup uncertainty 25 ps | +55.5 ps setup after extraction (flow report of the final database, *est.*: SRAM paths) | r06 |
+| AXI clock | 562.5 MHz, generated from `clk_core`, 50 ps | +2.7 ps (flow report); sign-off's worst `func` setup path is AXI input to `axi_rdata`, +6.6 ps | r06 |
+| pixel clock | up to 600 MHz, asynchronous, 50 ps | +566.4 ps | r06 |
+| hold | 8 ps, slow and fast corners | `func`: +1.0 ps at FF (sign-off). `shift`: misses, -39.6 ps hold on scan inputs and -75.6 ps removal at the reset synchronisers (SS); *open* | r06 |
+| port budgets | lanes 310 ps in, pixels 830 ps out, AXI 980 ps | sign-off sdc, constrained and clocks pass | r06 |
+| modes | `func` and `shift`, full scan, clock gating | both timed at SS, TT and FF; 8 chains flushed on the final netlist | r06 |
+| outline | 1.6:1, north edge long, 48% at the floorplan | 217.296 x 135.81 um, 48.5% at the floorplan, 52% of the core with cells and macros at the end | r06 |
+| layers | signals M1 to M7, power M8 and M9 | signal wire on M2 to M7 only; sign-off routing passes | r06 |
+| static IR drop | 3% per rail, SRAMs at 4 mW | VDD 1.28% (8.93 mV), VSS 7.70 mV (*est.*: SRAM views) | r06 |
+| SLVT share | at most 28% of cells | 0.31% | r06 |
+| latency | at most 56 core cycles | 51 on the RTL and the final netlist | r06 |
 | throughput | at least 115 payload bits per core cycle | 121.97 | bench |
-| size | about 50,000 cells, 14 to 18 SRAMs | 66,651 cells after synthesis, 14 SRAMs (`NUM_PIPES` = 2) | r01, r02 |
+| size | about 50,000 cells, 14 to 18 SRAMs | 66,646 cells after synthesis, 65,928 in the final netlist, 14 SRAMs (`NUM_PIPES` = 2) | r01, r06 |
 
 ## Layout of the repository
 
@@ -69,9 +69,9 @@ Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, and the sign-off comman
 
 The test command is `make ci` (what `.ci/run` calls). It runs the model's tests, lint,
 the unit benches, the top-level testbench and latency run, the sign-off's function
-checks (`signoff run signoff/dprx.toml --only lock,design,bench,mutants`), the flow
+checks (`signoff run signoff/dprx.toml --only lock,design,bench,coverage,mutants`), the flow
 through detailed placement with its own checks, and `signoff run --early` on the placed
-database. It takes about 35 minutes on 15 cores.
+database. From a clean clone it took 1,034 s on 15 cores.
 
 | target | what it does |
 |---|---|
@@ -79,8 +79,12 @@ database. It takes about 35 minutes on 15 cores.
 | `make latency` | worst lane-word-to-FIFO latency, fails above 56 cycles |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make synth`, `make place` | ORFS synthesis, then our stages to detailed placement |
-| `make cts grt route eco finish` | clock tree, global and detailed route, ECO, fill and GDS |
+| `make cts grt route eco clean-route finish` | clock tree, global and detailed route, ECO, reroute of leftover markers, fill and GDS |
 | `make views` | hand-off views: LEF, Liberty per corner, netlist, SPEF, SDC per mode |
+| `make signoff-own` | the own checks on the final netlist and layout (scan flush, four-state reset, latency, SLVT share, floorplan), each also shown failing on a bad input |
+| `make bus-slack BUS_DB=... BUS_SPEF=...` | worst slack and routed layers of each long bus |
 | `make signoff` | everything from a clean checkout to GDS, the full sign-off run and the own scripts (hours) |
 
-`build/` holds every output and is not committed.
+`build/` holds every output and is not committed. `scripts/gds_picture.py` (KLayout) and
+`scripts/drop_map.py` (from the sign-off's `ir/VDD.voltage.csv`) draw the pictures of the
+run records.
