@@ -27,7 +27,7 @@ repair_timing -hold -hold_margin 3
 # synchronisers. The functional SDC leaves both out, so they are added here as the shift
 # SDC states them, and hold is repaired again.
 set reset_ports [get_ports {rst_core_n rst_axi_n rst_pix_n}]
-reset_path -hold -from $reset_ports
+unset_path_exceptions -hold -from $reset_ports
 foreach {clock ports} {
   clk_core {rst_core_n scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}
   clk_axi {rst_axi_n scan_in[5]}

@@ -8,7 +8,7 @@ BACKEND_THREADS := 4
 ROUTE_THREADS := 8
 BACKEND_COMMON := flow/load.tcl flow/settings.tcl flow/backend.tcl constraints/dprx_func.sdc
 
-.PHONY: cts grt route eco clean-route finish views vt-share signoff-run
+.PHONY: cts grt route eco clean-route finish views vt-share vt-share-bad signoff-run
 
 cts: $(BACKEND_DIR)/4_cts.odb ## clock trees, SRAM clocks, clk_axi balance, repair at both corners
 
@@ -90,6 +90,13 @@ $(BACKEND_DIR)/views/dprx_%.lib: $(BACKEND_DIR)/views/dprx.lef
 # SLVT share of the final database
 vt-share: $(BACKEND_DIR)/6_final.odb ## SLVT share of the cells, fails above 28%
 	VT_DB=$< openroad -no_splash -exit scripts/vt_share.tcl
+
+vt-share-bad: $(BACKEND_DIR)/6_final.odb ## shows vt-share failing on the final database with its RVT cells made SLVT
+	mkdir -p $(BUILD)/checks/vt_bad
+	VT_DB=$< VT_BAD_DB=$(BUILD)/checks/vt_bad/6_final_slvt.odb openroad -no_splash -exit scripts/vt_share_bad.tcl
+	if VT_DB=$(BUILD)/checks/vt_bad/6_final_slvt.odb openroad -no_splash -exit scripts/vt_share.tcl; then \
+	  echo "vt-share passed a database with every RVT cell made SLVT"; exit 1; \
+	else echo "vt-share failed on the SLVT database, as it must"; fi
 
 # Full sign-off run, in the background. The verdict is the last line of the log.
 SIGNOFF_FULL := $(BUILD)/signoff/full
