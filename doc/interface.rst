@@ -10,39 +10,39 @@ Ports
 
 P is ``NUM_PIPES``. Every port is on the north edge.
 
-===============================  =====  ========  ============================================
-port                             dir    clock     function
-===============================  =====  ========  ============================================
-``clk_core``                     in               core clock, 1.125 GHz
-``clk_axi``                      in               register clock, ``clk_core`` / 2
-``clk_pix``                      in               pixel clock, up to 600 MHz
-``rst_core_n``                   in     async     core reset, active low
-``rst_axi_n``                    in     async     register reset, active low
-``rst_pix_n``                    in     async     pixel reset, active low
-``lane_data[131:0]``             in     clk_core  lane L word in bits 33L+32 to 33L
-``lane_valid[3:0]``              in     clk_core  lane L word valid
-``pix_data[144P-1:0]``           out    clk_pix   pipe p in bits 144p+143 to 144p
-``pix_valid[P-1:0]``             out    clk_pix   four pixels of pipe p this clock
-``pix_sof[P-1:0]``               out    clk_pix   first four pixels of a frame
-``pix_eol[P-1:0]``               out    clk_pix   last four pixels of a line
-``axi_awaddr[11:0]``             in     clk_axi   write address
-``axi_awvalid``, ``axi_awready``  in/out clk_axi
-``axi_wdata[31:0]``              in     clk_axi
-``axi_wstrb[3:0]``               in     clk_axi   byte enables
-``axi_wvalid``, ``axi_wready``   in/out clk_axi
-``axi_bresp[1:0]``               out    clk_axi   always OKAY (``2'b00``)
-``axi_bvalid``, ``axi_bready``   out/in clk_axi
-``axi_araddr[11:0]``             in     clk_axi   read address
-``axi_arvalid``, ``axi_arready``  in/out clk_axi
-``axi_rdata[31:0]``              out    clk_axi
-``axi_rresp[1:0]``               out    clk_axi   always OKAY
-``axi_rvalid``, ``axi_rready``   out/in clk_axi
-``irq``                          out    clk_axi   interrupt, active high, level
-``scan_en``                      in               scan shift enable
-``test_mode``                    in               test mode
-``scan_in[7:0]``                 in     scan      chain inputs
-``scan_out[7:0]``                out    scan      chain outputs
-===============================  =====  ========  ============================================
+================================  ======  ========  ============================================
+port                              dir     clock     function
+================================  ======  ========  ============================================
+``clk_core``                      in                core clock, 1.125 GHz
+``clk_axi``                       in                register clock, ``clk_core`` / 2
+``clk_pix``                       in                pixel clock, up to 600 MHz
+``rst_core_n``                    in      async     core reset, active low
+``rst_axi_n``                     in      async     register reset, active low
+``rst_pix_n``                     in      async     pixel reset, active low
+``lane_data[131:0]``              in      clk_core  lane L word in bits 33L+32 to 33L
+``lane_valid[3:0]``               in      clk_core  lane L word valid
+``pix_data[144P-1:0]``            out     clk_pix   pipe p in bits 144p+143 to 144p
+``pix_valid[P-1:0]``              out     clk_pix   four pixels of pipe p this clock
+``pix_sof[P-1:0]``                out     clk_pix   first four pixels of a frame
+``pix_eol[P-1:0]``                out     clk_pix   last four pixels of a line
+``axi_awaddr[11:0]``              in      clk_axi   write address
+``axi_awvalid``, ``axi_awready``  in/out  clk_axi
+``axi_wdata[31:0]``               in      clk_axi
+``axi_wstrb[3:0]``                in      clk_axi   byte enables
+``axi_wvalid``, ``axi_wready``    in/out  clk_axi
+``axi_bresp[1:0]``                out     clk_axi   always OKAY (``2'b00``)
+``axi_bvalid``, ``axi_bready``    out/in  clk_axi
+``axi_araddr[11:0]``              in      clk_axi   read address
+``axi_arvalid``, ``axi_arready``  in/out  clk_axi
+``axi_rdata[31:0]``               out     clk_axi
+``axi_rresp[1:0]``                out     clk_axi   always OKAY
+``axi_rvalid``, ``axi_rready``    out/in  clk_axi
+``irq``                           out     clk_axi   interrupt, active high, level
+``scan_en``                       in                scan shift enable
+``test_mode``                     in                test mode
+``scan_in[7:0]``                  in      scan      chain inputs
+``scan_out[7:0]``                 out     scan      chain outputs
+================================  ======  ========  ============================================
 
 ``clk_axi`` must be ``clk_core`` divided by two with rising edges aligned at the
 ports. The skew between the two clock pins must stay within 20 ps, since the block's
@@ -140,24 +140,24 @@ while enabled has no defined result until the next disable.
 Where requests meet
 -------------------
 
-=====================================================  =================================================
-case                                                   outcome
-=====================================================  =================================================
-a write and a read of one register accepted in the     the read returns the value from before the write
+======================================================  =================================================
+case                                                    outcome
+======================================================  =================================================
+a write and a read of one register accepted in the      the read returns the value from before the write
 same ``clk_axi`` cycle
 a ``VC_SHADOW`` write in the cycle in which an ACT      the active table takes the old shadow value; the
-copies the shadow table                                new value waits for the next ACT
+copies the shadow table                                 new value waits for the next ACT
 an ACT while the previous ACT is still held             the two are one copy
 an ``IRQ_STATUS`` clear in the cycle in which an event  the bit stays set
 sets the bit
 a counter write in the cycle in which it counts         the counter reads 1 afterwards: the clear acts
-                                                       first and the event is counted
+                                                        first and the event is counted
 an ACT in the MTP in which a stream loses all its       the pipe is not flushed; the slots of that MTP
-slots                                                  are delivered and the FIFO drains
+slots                                                   are delivered and the FIFO drains
 a disable of a pipe in mid-frame                        the pipe is flushed at once; the frame is cut
-                                                       and ``pix_valid`` falls within a few pixel clocks
+                                                        and ``pix_valid`` falls within a few pixel clocks
 a frame start on a slot while the residue holds bytes   the residue is dropped; the frame starts on a new
-                                                       entry
+                                                        entry
 an entry with the frame-start bit while a line is       the line and frame are abandoned without
-being output                                           ``pix_eol``; the new frame starts with ``pix_sof``
-=====================================================  =================================================
+being output                                            ``pix_eol``; the new frame starts with ``pix_sof``
+======================================================  =================================================

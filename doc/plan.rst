@@ -39,12 +39,12 @@ sync header h0 to h3 (h0 first) and the other 128 bits are the payload p0 to p12
 first). Blocks follow one another with no gap, but a block may start at any bit of a
 word. Writing the header as the value {h3,h2,h1,h0}:
 
-============  ==========  ==========================================
-block type    header      payload
-============  ==========  ==========================================
-data          ``4'b0101`` scrambled
-control       ``4'b1010`` not scrambled, not read by the receiver
-============  ==========  ==========================================
+============  ===========  ==========================================
+block type    header       payload
+============  ===========  ==========================================
+data          ``4'b0101``  scrambled
+control       ``4'b1010``  not scrambled, not read by the receiver
+============  ===========  ==========================================
 
 The two codes differ in all four bits. A header at Hamming distance 1 from a code is
 decoded as that code and counted as a bad header. A header at distance 2 from both is
@@ -317,25 +317,25 @@ The cap is 56 core cycles from a lane word at the pins to its payload being writ
 into a stream FIFO, at full valid duty and minimum deskew fill. The worst word is the
 first of an FEC frame, which waits for the whole frame to arrive.
 
-==================================================  ======
-step                                                cycles
-==================================================  ======
-input register                                      1
+===================================================  ======
+step                                                 cycles
+===================================================  ======
+input register                                       1
 block assembly (a block that starts inside a word
-spans five words)                                   4
-header check and descramble                         1
-deskew write, read at minimum fill, output register 3
-station, deskew to FEC                              1
-FEC frame fill (30 more beats)                      30
-syndrome close, locators and error values           6
-FEC buffer read and correction                      2
-framer lookup and steering                          1
-station, framer to pipes                            1
+spans five words)                                    4
+header check and descramble                          1
+deskew write, read at minimum fill, output register  3
+station, deskew to FEC                               1
+FEC frame fill (30 more beats)                       30
+syndrome close, locators and error values            6
+FEC buffer read and correction                       2
+framer lookup and steering                           1
+station, framer to pipes                             1
 repacker and FIFO write (residue bytes wait one
-cycle)                                              3
-total                                               53
-spare                                               3
-==================================================  ======
+cycle)                                               3
+total                                                53
+spare                                                3
+===================================================  ======
 
 The latency run (``make latency``) measures the real figure at the FIFO write ports.
 For every slot steered to a pipe it takes the cycle of the first FIFO write that holds
@@ -399,13 +399,13 @@ active, while the pipe is enabled and has slots in the active table, and until t
 pipe is drained (FIFO empty, residue empty, output register clear). So a disabled pipe
 is gated only after its flush has cleared the output register and emptied its FIFO.
 
-==========  ===========  ===========  ==========================================
+==========  ===========  =============  ==========================================
 mode        ``scan_en``  ``test_mode``  clocks
-==========  ===========  ===========  ==========================================
-``func``    0            0            as above
-``shift``   1            1            every clock port carries the 100 MHz scan
-                                      clock, every clock gate is open
-==========  ===========  ===========  ==========================================
+==========  ===========  =============  ==========================================
+``func``    0            0              as above
+``shift``   1            1              every clock port carries the 100 MHz scan
+                                        clock, every clock gate is open
+==========  ===========  =============  ==========================================
 
 Full scan: every flip-flop but the reset synchronisers' is a scan flip-flop. There are
 eight chains, ``scan_in[7:0]`` to ``scan_out[7:0]``, and no chain mixes clock domains:
@@ -425,9 +425,18 @@ and then gets a leaf buffer of its own beside the nearest register leaf. Hung st
 on a register leaf, the SRAM pins pushed 25 register clock pins past the kit's 60 ps
 clock slew limit. ``clk_axi`` enters on its own pin and reaches its 507 registers about
 211 ps sooner than ``clk_core`` reaches its 6,462, so its root gets a chain of 14
-delay stages. The two means are then within 12 ps at both corners, which keeps the
-timed paths between the two domains balanced. Run r03 gives the insertion delay and
-skew of each tree.
+delay stages. The two means must stay within 25 ps of each other at both corners,
+which is the core clock's setup uncertainty, so that the paths between the two domains
+keep the margin the constraints give them. ``make clock-check`` reports the insertion
+delay and skew of every tree and fails beyond that bound.
+
+The tree is balanced against estimated clock wires. After the tree of run r06 the
+means were 10.5 ps apart at SS and 20.7 ps at FF, but with extracted parasitics
+``clk_core``'s tree, which is mostly wire, came out about 55 ps faster, while the
+``clk_axi`` chain, which is mostly cells, did not move. The final database is 55.9 ps
+apart at SS and 43.4 ps at FF. Timing between the domains is met with 21 hold buffers,
+and the imbalance is listed in ``signoff/pending``. The chain should be set from
+extracted latencies, which means fewer stages (about three).
 
 RTL freeze
 ----------
@@ -440,11 +449,11 @@ which.
 
 Changes since the freeze:
 
-==========  ===============================================================  ==================================
-commit      change                                                           reason
-==========  ===============================================================  ==================================
-``053be6a`` the pipe flush request leaves a flop of its own before its       a decode of the flush state fed
-            synchroniser (one core cycle later than before)                  the synchroniser, so the crossing
-                                                                             could only be listed as unchecked
-                                                                             (``runs/r04``)
-==========  ===============================================================  ==================================
+===========  ===============================================================  ==================================
+commit       change                                                           reason
+===========  ===============================================================  ==================================
+``053be6a``  the pipe flush request leaves a flop of its own before its       a decode of the flush state fed
+             synchroniser (one core cycle later than before)                  the synchroniser, so the crossing
+                                                                              could only be listed as unchecked
+                                                                              (``runs/r04``)
+===========  ===============================================================  ==================================

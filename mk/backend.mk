@@ -8,7 +8,7 @@ BACKEND_THREADS := 4
 ROUTE_THREADS := 8
 BACKEND_COMMON := flow/load.tcl flow/settings.tcl flow/backend.tcl constraints/dprx_func.sdc
 
-.PHONY: cts grt route eco clean-route finish views vt-share vt-share-bad signoff-run
+.PHONY: cts grt route eco clean-route finish views clock-check vt-share vt-share-bad signoff-run
 
 cts: $(BACKEND_DIR)/4_cts.odb ## clock trees, SRAM clocks, clk_axi balance, repair at both corners
 
@@ -86,6 +86,16 @@ $(BACKEND_DIR)/views/dprx_shift.sdc: $(BACKEND_DIR)/6_final.odb flow/views.tcl c
 $(BACKEND_DIR)/views/dprx_%.lib: $(BACKEND_DIR)/views/dprx.lef
 	set -o pipefail; BACKEND_DIR=$(BACKEND_DIR) FLOW_DIR=$(PLACED_DIR) VIEW=$* \
 	  $(TIMED) openroad -no_splash -exit -threads $(BACKEND_THREADS) flow/views.tcl 2>&1 | tee $(BACKEND_DIR)/logs/views_$*.log
+
+# Clock trees of the final database with its extracted parasitics; the tree as built,
+# with estimated wires, is the passing case, and a database whose trees drift apart fails
+CLOCK_DB ?= $(BACKEND_DIR)/6_final.odb
+CLOCK_SPEF ?= $(BACKEND_DIR)/5_4_clean.spef
+
+clock-check: ## insertion delay and skew of each clock, fails if clk_axi's mean is over 25 ps from clk_core's
+	mkdir -p $(BUILD)/checks/clocks
+	BACKEND_DIR=$(BUILD)/checks/clocks FLOW_DIR=$(PLACED_DIR) FLOW_STAGE=check $(if $(CLOCK_SPEF),CLOCK_SPEF=$(CLOCK_SPEF)) \
+	  CLOCK_DB=$(CLOCK_DB) openroad -no_splash -exit -threads $(BACKEND_THREADS) scripts/clock_check.tcl
 
 # SLVT share of the final database
 vt-share: $(BACKEND_DIR)/6_final.odb ## SLVT share of the cells, fails above 28%

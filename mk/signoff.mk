@@ -18,6 +18,7 @@ signoff: ## from a clean checkout to GDS, then the sign-off run and the own chec
 signoff-own: ## the own checks on the final layout and netlist, each also seen to fail
 	$(MAKE) check-floorplan check-floorplan-bad
 	$(MAKE) vt-share vt-share-bad
+	$(MAKE) clock-check
 	$(MAKE) fourstate fourstate-bad
 	$(MAKE) fourstate-netlist NETLIST=$(FINAL_NETLIST)
 	$(MAKE) fourstate-netlist-bad

@@ -16,18 +16,18 @@ as the gaps along the south edge and in the east.*
 Flow
 ----
 
-===============  ====================================================  =========  ========
-stage            result                                                time       peak
-===============  ====================================================  =========  ========
+===============  ====================================================  ===========  ========
+stage            result                                                time         peak
+===============  ====================================================  ===========  ========
 synthesis        66,646 cells, 12,734 um2                              about 3 min
 placement        core +82.8 ps, AXI +102.1 ps, pixel +556.9 ps (SS)
-clock tree       core +17.3 ps setup (SS), +3.3 ps hold (FF)           250 s      1.8 GB
+clock tree       core +17.3 ps setup (SS), +3.3 ps hold (FF)           250 s        1.8 GB
 global route     no overflow; core +13.3 ps (SS), +5.1 ps hold (FF)    about 3 min
-detailed route   24,078, 3,775, 2,750, 118, 1, 0 markers                48 min     24.8 GB
-ECO              21 hold buffers; route stopped once on DRT-1231       71 min     26.8 GB
-clean route      141 nets rerouted: 391, 47, 37, 0 markers             29 min     24.9 GB
-fill and GDS     65,928 cells, 52% of the core                         1 min      1.7 GB
-===============  ====================================================  =========  ========
+detailed route   24,078, 3,775, 2,750, 118, 1, 0 markers                48 min       24.8 GB
+ECO              21 hold buffers; route stopped once on DRT-1231       71 min       26.8 GB
+clean route      141 nets rerouted: 391, 47, 37, 0 markers             29 min       24.9 GB
+fill and GDS     65,928 cells, 52% of the core                         1 min        1.7 GB
+===============  ====================================================  ===========  ========
 
 Global route kept half of M2's tracks and 35% of M3's back for the router this time
 (a quarter before), because r05 spent its iterations on M2 end-of-line keep-outs and M3
