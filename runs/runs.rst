@@ -93,3 +93,15 @@ decided something has a record beside this table.
      - 65,928
      - 13,774 with macros (52%)
      - ``r06_first_full_pass.rst``
+   * - r07
+     - 2a36812 (RTL 053be6a)
+     - 2
+     - GDS and the complete sign-off run, ECO with shift-mode hold repair
+     - +9.6 (sign-off, func SS)
+     - 0 (func); shift hold misses
+     - +1.6 (func FF); -18.1 hold (shift FF), removal met
+     - 0
+     - 0 router markers; sign-off drc passes
+     - 65,956
+     - 13,776 with macros (52%)
+     - ``r07_shift_hold_eco.rst``

@@ -7,22 +7,25 @@ splits the MTP time slots into streams and hands each stream to the scaler as fo
 pixels per pixel clock. It is one flat block (`dprx`) on ASAP7 at 1.125 GHz, with two
 stream pipes (`NUM_PIPES` = 2), 14 SRAM macros and every pin on the north edge.
 
-![dprx routed](runs/r06_routed.png)
+![dprx routed](runs/r07_routed.png)
 
-*Signal wire of the final GDS of run r06 (M2 light blue, M3 green, M4 orange, M5 red, M6
+*Signal wire of the final GDS of run r07 (M2 light blue, M3 green, M4 orange, M5 red, M6
 purple, M7 dark blue). Lane front ends sit under the lane pins in the north-west, the
 deskew SRAMs along the south-west edge, the FEC decoder and its register files along the
 south, the framer and registers in the middle, and the stream pipes with their FIFO
 register files in the east. The SRAMs have no GDS of their own and show as gaps.*
 
 **Status: not signed off.** Run r06 took the RTL of commit `053be6a` to GDS and through
-the complete sign-off run in both modes. Every check passes except `slack` in the
-`shift` mode: the scan inputs miss hold at their first scan flops by up to 39.6 ps and
-the reset ports miss removal at their synchronisers by up to 75.6 ps, both at SS,
-because the flow repaired hold against the functional constraints only. The ECO now
-repairs shift-mode hold as well (run r07). `signoff/pending` lists every open item.
-The RTL was frozen at commit `a6adb25` with the outline (217.296 x 135.81 um); one
-change since then, with its reason, is listed in `doc/plan.rst`.
+the complete sign-off run in both modes. Every check passed except `slack` in the
+`shift` mode, because the flow repaired hold against the functional constraints only.
+Run r07 repeated the ECO with shift-mode hold repair for the scan inputs and reset
+ports, and the complete run then failed only on shift-mode hold into the first stages
+of the pixel-to-core synchronisers, by up to 7.2 ps at SS and 18.1 ps at FF, which the
+next ECO must repair with the shift constraints themselves. The own clock check also
+fails: `clk_axi` reaches its registers 56.3 ps after `clk_core` (limit 25 ps), although
+the paths between the two meet timing. `signoff/pending` lists every open item. The RTL
+was frozen at commit `a6adb25` with the outline (217.296 x 135.81 um); one change since
+then, with its reason, is listed in `doc/plan.rst`.
 
 ## Targets
 
@@ -31,15 +34,15 @@ figure that rests on the SRAMs' typical-only views is an estimate (marked *est.*
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.125 GHz, setup uncertainty 25 ps | +55.5 ps setup after extraction (flow report of the final database, *est.*: SRAM paths) | r06 |
-| AXI clock | 562.5 MHz, generated from `clk_core`, 50 ps | +2.7 ps (flow report); sign-off's worst `func` setup path is AXI input to `axi_rdata`, +6.6 ps | r06 |
-| pixel clock | up to 600 MHz, asynchronous, 50 ps | +566.4 ps | r06 |
-| hold | 8 ps, slow and fast corners | `func`: +1.0 ps at FF (sign-off). `shift`: misses, -39.6 ps hold on scan inputs and -75.6 ps removal at the reset synchronisers (SS); *open* | r06 |
+| core clock | 1.125 GHz, setup uncertainty 25 ps | +57.2 ps setup after extraction (flow report of the final database, *est.*: SRAM paths) | r07 |
+| AXI clock | 562.5 MHz, generated from `clk_core`, 50 ps | +5.8 ps (flow report); sign-off's worst `func` setup path is AXI input to `axi_rdata`, +9.6 ps; `clk_axi` tree 56.3 ps behind `clk_core`'s (own limit 25 ps, *open*) | r07 |
+| pixel clock | up to 600 MHz, asynchronous, 50 ps | +567.8 ps | r07 |
+| hold | 8 ps, slow and fast corners | `func`: +1.6 ps at FF (sign-off). `shift`: removal met (+3.1 ps FF); hold misses by 7.2 ps (SS) and 18.1 ps (FF) at the pixel-to-core synchronisers; *open* | r07 |
 | port budgets | lanes 310 ps in, pixels 830 ps out, AXI 980 ps | sign-off sdc, constrained and clocks pass | r06 |
 | modes | `func` and `shift`, full scan, clock gating | both timed at SS, TT and FF; 8 chains flushed on the final netlist | r06 |
 | outline | 1.6:1, north edge long, 48% at the floorplan | 217.296 x 135.81 um, 48.5% at the floorplan, 52% of the core with cells and macros at the end | r06 |
 | layers | signals M1 to M7, power M8 and M9 | signal wire on M2 to M7 only; sign-off routing passes | r06 |
-| static IR drop | 3% per rail, SRAMs at 4 mW | VDD 1.28% (8.93 mV), VSS 7.70 mV (*est.*: SRAM views) | r06 |
+| static IR drop | 3% per rail, SRAMs at 4 mW | VDD 1.28% (8.93 mV), VSS 1.10% (7.70 mV) (*est.*: SRAM views) | r06, r07 |
 | SLVT share | at most 28% of cells | 0.31% | r06 |
 | latency | at most 56 core cycles | 51 on the RTL and the final netlist | r06 |
 | throughput | at least 115 payload bits per core cycle | 121.97 | bench |
