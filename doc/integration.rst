@@ -218,6 +218,16 @@ FF, +1.8 ps of hold at a scan input and +2.5 ps of removal at a reset synchronis
 hold only while the scan clock reaches the three clock pins together, as the Clocks
 section asks.
 
+These margins, and the ``func`` hold margin of +3.2 ps at FF, were measured on the block
+alone, with its own extraction and ideal clock edges at its pins. Timed flat inside the
+SoC, the same paths see the SoC's clock arrival at each pin, the SoC's wires over the
+block and the SoC's own extraction of the pin nets, and a few ps of change in either
+direction is within what those can do. The SoC should therefore time the block flat at
+FF in both modes (the block's netlist and SPEF are handed over for that). A hold miss
+inside the block found that way is closed by a hold ECO on the block, whose repair runs
+with 5 ps of margin in ``func`` and 6 ps in ``shift`` (``flow/eco.tcl``,
+``flow/eco_shift.tcl``); the Liberty models alone cannot show it.
+
 Power
 -----
 
@@ -425,6 +435,8 @@ file                content                                             written 
 ==================  ==================================================  ==================
 ``dprx.lef``        abstract: outline, pins and obstructions            ``make views``
 ``dprx_slow.lib``   timing model at SS (0.63 V, 100 C)                  ``make views``
+``dprx_typ.lib``    timing model at TT (0.7 V, 25 C), for integration   ``make views``
+                    at nominal conditions; not signed off
 ``dprx_fast.lib``   timing model at FF, for hold                        ``make views``
 ``dprx_func.sdc``   functional constraints, as read on the final        ``make views``
                     database
@@ -445,7 +457,9 @@ direction and the order.
 
 Each Liberty model is written in a session with its own corner alone, from the functional
 constraints without the ports' driving cell, and without derates, which the SoC applies
-itself. Compared with flat timing of the final database of run r08 under the same
+itself. The typical model reads the kit's TT cell views, at the conditions of the SRAMs'
+only views; its second header line says that it is not signed off, and the sign-off
+compares it with the committed copy like the other views. Compared with flat timing of the final database of run r08 under the same
 conditions:
 
 * The clock pins carry the insertion from the pin to every register and SRAM as minimum

@@ -7,12 +7,15 @@ file mkdir $view_dir
 
 # Views that are committed open with this line in their own comment syntax. None of them
 # carries a date, so a rebuild from the same database gives the same bytes.
-proc mark_generated {path comment} {
+proc mark_generated {path comment {note ""}} {
   set source [open $path]
   set text [read $source]
   close $source
   set out [open $path w]
   puts $out [format $comment "Generated from the final database by make views, and copied into views/ by make handoff. Do not edit."]
+  if {$note ne ""} {
+    puts $out [format $comment $note]
+  }
   puts -nonewline $out $text
   close $out
 }
@@ -40,7 +43,9 @@ if {$view eq "abstract"} {
   # clock-to-output and hides hold misses at the top. The port driving cell would be
   # counted into every arc, so the model is written from a copy of the constraints
   # without it. Each corner's session has its own copy, since make may run both at once.
-  set corner_process [list $view [dict get $corner_process $view]]
+  # The typical view reads the kit's TT cell views, at the conditions of the SRAMs' only
+  # views (0.7 V, 25 C); it is for integration at nominal conditions and is not signed off.
+  set corner_process [list $view [dict get [dict merge $corner_process {typ TT}] $view]]
   set source [open $root_dir/constraints/dprx_func.sdc]
   set constraints [read $source]
   close $source
@@ -59,5 +64,9 @@ if {$view eq "abstract"} {
   # No timing report may run before the model is written. After a full timing update in
   # the same session, its clock-to-output arcs came out 5% (27 ps at SS) above the flat paths.
   write_timing_model -scene $view -library_name dprx_$view -cell_name dprx $view_dir/dprx_$view.lib
-  mark_generated $view_dir/dprx_$view.lib "/* %s */"
+  set note ""
+  if {$view eq "typ"} {
+    set note "Typical corner (TT cell views and the SRAMs' typical views, 0.7 V, 25 C): for integration at nominal conditions; not signed off."
+  }
+  mark_generated $view_dir/dprx_$view.lib "/* %s */" $note
 }

@@ -1,15 +1,15 @@
 # Hand-off views of the final database, their committed copies in views/ and the pin list check
 
 VIEW_DIR := $(BACKEND_DIR)/views
-VIEW_FILES := $(addprefix $(VIEW_DIR)/,dprx.lef dprx.v dprx.spef dprx_func.sdc dprx_shift.sdc dprx_slow.lib dprx_fast.lib dprx_pins.csv)
+VIEW_FILES := $(addprefix $(VIEW_DIR)/,dprx.lef dprx.v dprx.spef dprx_func.sdc dprx_shift.sdc dprx_slow.lib dprx_typ.lib dprx_fast.lib dprx_pins.csv)
 VIEW_INPUTS := flow/views.tcl flow/backend.tcl flow/load.tcl flow/settings.tcl constraints/dprx_func.sdc constraints/dprx_shift.sdc
 HANDOFF_DIR := views
-HANDOFF_FILES := dprx.lef dprx_slow.lib dprx_fast.lib dprx_func.sdc dprx_shift.sdc dprx_pins.csv
+HANDOFF_FILES := dprx.lef dprx_slow.lib dprx_typ.lib dprx_fast.lib dprx_func.sdc dprx_shift.sdc dprx_pins.csv
 PIN_LIST ?= $(HANDOFF_DIR)/dprx_pins.csv
 
 .PHONY: views pin-list handoff check-pin-list check-pin-list-bad
 
-views: $(VIEW_FILES) ## LEF abstract, netlist, SPEF, SDC of each mode, Liberty at slow and fast, pin list
+views: $(VIEW_FILES) ## LEF abstract, netlist, SPEF, SDC of each mode, Liberty at slow, typical and fast, pin list
 
 pin-list: $(VIEW_DIR)/dprx_pins.csv ## every block pin of the final database, in the port-table order of doc/interface.rst
 

@@ -79,6 +79,10 @@ committed = "views/dprx_slow.lib"
 built = "build/backend/views/dprx_slow.lib"
 
 [[rebuilt]]
+committed = "views/dprx_typ.lib"
+built = "build/backend/views/dprx_typ.lib"
+
+[[rebuilt]]
 committed = "views/dprx_fast.lib"
 built = "build/backend/views/dprx_fast.lib"
 
