@@ -13,7 +13,8 @@ FLOW_STAGES = ["synth", "floorplan", "macros", "pins", "taps", "power", "scan_sw
                "global_place", "scan_stitch", "detail_place"]
 BACKEND_STAGES = ["4_cts", "5_1_grt", "5_2_route", "5_3_eco_clock", "5_3_eco_shift", "5_3_eco_repair",
                   "5_3_eco_route_*", "5_3_eco_shift_report", "5_4_clean", "6_final",
-                  "6_final_gds", "views_abstract", "views_shift", "views_slow", "views_fast"]
+                  "6_final_gds", "views_abstract", "views_shift", "views_slow", "views_typ",
+                  "views_fast"]
 
 
 def table(header, rows):
