@@ -217,8 +217,10 @@ tree, global route, detailed route (the same 23,630, 3,784 and 2,815 markers) an
 three repair sessions of the ECO, whose saved database feeds the ECO route. The SPEF
 differed only in its date line, and the synthesised netlist only in the source paths
 of its attributes. The ECO route, GDS, views and the sign-off run of that rebuild did
-not finish in the session, so release 1.0 is not cut. Its stage times, which include
-synthesis and placement that r08 did not repeat:
+not finish in that session. The release run of commit ``c59b275``
+(``runs/release_1.0.rst``) later ran the whole ``make signoff`` from a clean clone and
+wrote the same databases and views. The stage times of the ``01b8472`` rebuild, which
+include synthesis and placement that r08 did not repeat:
 
 ==============  ==========  =========
 stage           wall (min)  peak (GB)

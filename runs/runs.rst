@@ -117,3 +117,15 @@ decided something has a record beside this table.
      - 65,943
      - 13,775 with macros (52%)
      - ``r08_closure.rst``
+   * - 1.0
+     - c59b275 (RTL 053be6a)
+     - 2
+     - release run: ``make signoff`` whole from a clean clone, SIGNOFF PASS, ``--release`` passes; databases equal r08's
+     - +38.9 (sign-off, func SS)
+     - 0
+     - +3.2 (func FF), +1.8 (shift FF)
+     - 0
+     - 0 router markers; sign-off drc passes
+     - 65,943
+     - 13,775 with macros (52%)
+     - ``release_1.0.rst``

@@ -17,53 +17,66 @@ register files in the east. The SRAMs have no GDS of their own and show as gaps.
 
 ## Targets
 
-Every figure is from run r08 (RTL `053be6a`, flow of commit `b342c19`,
-`runs/r08_closure.rst`) unless the run column says otherwise. Slacks are in ps at the
+Every figure is from the release run of 1.0 (commit `c59b275`, `runs/release_1.0.rst`)
+unless the run column says otherwise. That run rebuilt run r08 (RTL `053be6a`, flow of
+commit `b342c19`, `runs/r08_closure.rst`) from a clean clone: its databases, reports
+and views equal r08's byte for byte, so each figure is both runs'. Slacks are in ps at the
 slow corner (SS, 0.63 V, 100 C) with 5% OCV unless stated. A figure that rests on the
 SRAMs' typical-only views is an estimate (marked *est.*).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off | `signoff run signoff/dprx.toml` ends SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, pending list empty, `runs/signoff.csv` recorded | r08 |
-| core clock | 1.125 GHz, setup uncertainty 25 ps | +38.9 worst `func` setup (AXI input to `axi_rdata`, sign-off); core group +49.3 in the flow report | r08 |
-| AXI clock | 562.5 MHz, generated from `clk_core`, 50 ps | +34.4 (flow report); paths to and from `clk_core` met with the 20 ps port skew in their uncertainty (hold +6.6 and +9.7 at FF) | r08 |
-| pixel clock | up to 600 MHz, asynchronous, 50 ps | +584.7 (flow report) | r08 |
-| hold | 8 ps, slow and fast corners | `func` +3.2 at FF; `shift` +1.8 at FF, removal +2.5 at FF (sign-off) | r08 |
-| clock balance | `clk_axi` mean within 25 ps of `clk_core`'s (`doc/plan.rst`) | 11.3 behind at SS, 0.8 ahead at FF (`make clock-check`) | r08 |
-| port budgets | lanes 310 ps in, pixels 830 ps out, AXI 980 ps | sign-off `sdc`, `constrained` and `clocks` pass | r08 |
-| modes | `func` and `shift`, full scan, clock gating | both timed at SS, TT and FF; 8 chains flushed on the final netlist | r08 |
-| outline | 1.6:1, north edge long, 48% at the floorplan; die at most 29,511 um2 | 217.296 x 135.81 um (29,511 um2), 48.5% at the floorplan | r08 |
-| layers | signals M1 to M7, power M8 and M9 | signal wire on M2 to M7 only, 0 opens, 0 shorts, 0 router markers | r08 |
-| static IR drop | 3% per rail, SRAMs at 4 mW | VDD 1.28% (8.93 mV), VSS 1.10% (7.70 mV), *est.* | r08 |
-| power | reported | 139.06 mW at TT on the workload run, *est.* | r08 |
-| SLVT share | at most 28% of cells | 0.32% | r08 |
-| latency | at most 56 core cycles | 51 on the RTL and the final netlist | r08 |
+| sign-off | `signoff run signoff/dprx.toml` ends SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, `rebuilt` on all seven committed views, pending list empty, figures equal to `runs/signoff.csv`; `--release` passes | 1.0 |
+| core clock | 1.125 GHz, setup uncertainty 25 ps | +38.9 worst `func` setup (AXI input to `axi_rdata`, sign-off); core group +49.3 in the flow report | 1.0, r08 |
+| AXI clock | 562.5 MHz, generated from `clk_core`, 50 ps | +34.4 (flow report); paths to and from `clk_core` met with the 20 ps port skew in their uncertainty (hold +6.6 and +9.7 at FF, measured on r08) | 1.0, r08 |
+| pixel clock | up to 600 MHz, asynchronous, 50 ps | +584.7 (flow report) | 1.0, r08 |
+| hold | 8 ps, slow and fast corners | `func` +3.2 at FF; `shift` +1.8 at FF, removal +2.5 at FF (sign-off) | 1.0, r08 |
+| clock balance | `clk_axi` mean within 25 ps of `clk_core`'s (`doc/plan.rst`) | 11.3 behind at SS, 0.8 ahead at FF (`make clock-check`) | 1.0, r08 |
+| port budgets | lanes 310 ps in, pixels 830 ps out, AXI 980 ps | sign-off `sdc`, `constrained` and `clocks` pass | 1.0, r08 |
+| modes | `func` and `shift`, full scan, clock gating | both timed at SS, TT and FF; 8 chains flushed on the final netlist | 1.0, r08 |
+| outline | 1.6:1, north edge long, 48% at the floorplan; die at most 29,511 um2 | 217.296 x 135.81 um (29,511 um2), 48.5% at the floorplan | 1.0, r08 |
+| layers | signals M1 to M7, power M8 and M9 | signal wire on M2 to M7 only, 0 opens, 0 shorts, 0 router markers | 1.0, r08 |
+| static IR drop | 3% per rail, SRAMs at 4 mW | VDD 1.28% (8.93 mV), VSS 1.10% (7.70 mV), *est.* | 1.0, r08 |
+| power | reported | 139.06 mW at TT on the workload run, *est.* | 1.0, r08 |
+| SLVT share | at most 28% of cells | 0.32% | 1.0, r08 |
+| latency | at most 56 core cycles | 51 on the RTL and the final netlist | 1.0, r08 |
 | throughput | at least 115 payload bits per core cycle | 121.97 | bench |
-| long buses | fixed latency within the 56 cycles | every bus met, worst setup +177.7, layers and slacks in `doc/bus_plan.rst` | r08 |
-| size | planned: the synthesised size of the frozen RTL at two pipes (first planned as about 50,000 cells) | 66,646 cells after synthesis with 14 SRAMs, by unit in `doc/plan.rst`; 65,943 in the final netlist | r06, `make unit-size`, r08 |
+| long buses | fixed latency within the 56 cycles | every bus met, worst setup +177.7, layers and slacks in `doc/bus_plan.rst` (`make bus-slack` on r08's database) | r08 |
+| size | planned: the synthesised size of the frozen RTL at two pipes (first planned as about 50,000 cells) | 66,646 cells after synthesis with 14 SRAMs, by unit in `doc/plan.rst`; 65,943 in the final netlist | r06, `make unit-size`, 1.0 |
 
 ## Status
 
-**Signed off: run r08.** The RTL was frozen at commit `a6adb25` with the outline; one
-change since then, with its reason, is listed in `doc/plan.rst`. Run r08 closed the two
-misses of r07. Shift-mode hold is now repaired in an ECO session that reads the shift
-constraints with the clock gates' test enable left free, so the gated pixel registers
-are timed as the sign-off times them. The `clk_axi` delay chain is sized again on the
-routed tree's extracted latency, and `clk_core` and `clk_pix` have a port buffer. The
-ECO route no longer reroutes the whole die when it stops on a pin without access, and
-took 28 minutes. Every own check passes on the final netlist and database and fails on
-its bad input.
+**Release 1.0 is commit `c59b275`, signed off.** A clean clone of that commit with an
+empty `build/` ran `make signoff` once, whole, in 2 h 50 min on 15 cores. Its sign-off run
+ended SIGNOFF PASS (29 checks; `rebuilt` found all seven committed views equal to the
+ones just built), every own check passed and failed on its bad input, and `signoff run
+signoff/dprx.toml --release` then passed (29 checks, nothing open). Its databases,
+reports and views equal those of run r08 byte for byte; the GDS and SPEF differ only in their time stamps.
+The release record `runs/release_1.0.rst` lists what is handed over, with sizes and
+checksums.
+
+The RTL was frozen at commit `a6adb25` with the outline; one change since then, with its
+reason, is listed in `doc/plan.rst`. Run r08 closed the last misses: shift-mode hold is
+repaired in an ECO session that reads the shift constraints with the clock gates' test
+enable left free, so the gated pixel registers are timed as the sign-off times them; the
+`clk_axi` delay chain is sized again on the routed tree's extracted latency, and
+`clk_core` and `clk_pix` have a port buffer; the ECO route no longer reroutes the whole
+die when it stops on a pin without access.
 
 Open, with nothing failing:
 
-- Release 1.0 has not been cut. `signoff run signoff/dprx.toml --release` passes on the
-  final database of r08 (30 checks), but the release run itself, a whole `make signoff`
-  from a clean clone, has not finished yet.
-- Shift hold and removal at FF are thin (+1.8 and +2.5 ps), and `func` hold at FF +3.2 ps.
+- Hold margins at FF are thin: `shift` hold +1.8 ps and removal +2.5 ps, `func` hold
+  +3.2 ps, measured on the block alone. The SoC should time the block flat at FF in both
+  modes (`doc/integration.rst`, Scan).
 - The SRAM figures rest on the kit's typical-only views (`doc/integration.rst`, Estimates).
 - The `rtl` check proves all but 17 of 26,274 compare points of the FEC decoder; those
-  rest on 20,000 random cycles. DRC ran on 62 of the die's 308 windows, as the tool draws
-  them.
+  rest on 20,000 random cycles.
+- The sign-off's DRC draws 62 of the die's 308 windows. Twelve further draws
+  (`signoff run signoff/dprx.toml --only drc --seed 2` to `13`) on r08's layout, whose
+  GDS equals the release's apart from time stamps, passed too; the 13 draws together
+  cover 226 windows (`scripts/drc_windows.py`), and 82 have not been judged.
+- The Liberty models give hold at the outputs optimistically (one clock-to-output arc per
+  output); `doc/integration.rst` gives the margin the SoC must keep or time flat.
 
 ## Building and testing
 
@@ -72,7 +85,7 @@ the unit benches, the pin list check, the top-level testbench and latency run, t
 sign-off's function checks (`signoff run signoff/dprx.toml --only
 lock,design,bench,coverage,mutants`), the flow through detailed placement with its own
 checks, and `signoff run --early` on the placed database. From a clean clone it took
-1,227 s on 15 cores at the last landing.
+1,478 s on 15 cores at commit `c59b275`, while the release run shared the machine.
 
 | target | what it does |
 |---|---|
@@ -86,12 +99,13 @@ checks, and `signoff run --early` on the placed database. From a clean clone it 
 | `make handoff` | the views that integration reads, copied into `views/` with the pin list checked |
 | `make signoff-own` | the own checks on the final netlist and layout (scan flush, four-state reset, latency, SLVT share, floorplan, clock balance), each also shown failing on a bad input |
 | `make bus-slack BUS_DB=... BUS_SPEF=...` | worst setup and hold slack and routed layers of each long bus |
-| `make signoff` | everything from a clean checkout to GDS, the views, the full sign-off run and the own checks (about 2 hours 40 minutes, most of it in the detailed route and the ECO route) |
+| `make signoff` | everything from a clean checkout to GDS, the views, the full sign-off run and the own checks (2 h 50 min in the release run of 1.0, over an hour of it in the detailed route and 35 minutes in the ECO route; the largest process takes 25 GB) |
 
 `build/` holds every output and is not committed. `scripts/gds_picture.py` (KLayout),
 `scripts/drop_map.py` (from the sign-off's `ir/VDD.voltage.csv`) and
 `scripts/run_summary.py` (stage times, hold buffers and router markers from the logs)
-make the pictures and tables of the run records.
+make the pictures and tables of the run records; `scripts/drc_windows.py` counts the
+distinct DRC windows of several `signoff run --only drc --seed N` runs.
 
 ## Tools
 
