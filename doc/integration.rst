@@ -7,7 +7,9 @@ pin order are in ``interface.rst``, and the floorplan is in ``floorplan.rst``.
 
 Every figure on this page names the run that made it. That is run r08, the final
 database (``runs/r08_closure.rst``), whose sign-off ended ``SIGNOFF PASS`` with nothing
-pending. A later final database will replace the figures.
+pending. The release run of 1.0 (``runs/release_1.0.rst``) rebuilt that database byte for
+byte from a clean clone, so the figures are release 1.0's too. A later final database
+will replace them.
 
 The SRAMs are the kit's ``fakeram7_256x34`` and ``fakeregfile`` macros, which come with
 one typical view each. Figures that rest on those views are estimates and are marked
