@@ -49,8 +49,8 @@ total                 145.4
 
 The stages add up to 145 minutes; the sign-off run took 13 minutes and the own checks
 about 10. The detailed route (69 minutes) and the ECO route (35 minutes) are most of it.
-Both ran with 8 threads while the twelve one-check DRC runs listed under Open ran on the
-same machine, the likely cause of their 5 and 8 minutes over r08's 63 and 28.
+Both ran with 8 threads while the one-check DRC runs listed under Open (seeds 2 to
+13) ran on the same machine, the likely cause of their 5 and 8 minutes over r08's 63 and 28.
 
 Hold buffers and router markers:
 
@@ -178,10 +178,11 @@ Nothing fails and ``signoff/pending`` is empty. These stand with the release:
 * The ``rtl`` check proves all but 17 of 26,274 compare points, in the FEC decoder's
   first solver stage; those rest on 20,000 random cycles.
 * The sign-off's DRC judges 62 of the die's 308 windows. On r08's database, whose GDS
-  equals the release's apart from time stamps, twelve more runs of the check alone
-  (``signoff run signoff/dprx.toml --only drc --seed N``, N = 2 to 13, each PASS with no
-  marker in the judged rules) drew other windows; ``scripts/drc_windows.py`` counts 226
-  distinct windows over the 13 draws, so 82 windows have been judged by no run.
+  equals the release's apart from time stamps, seventeen more runs of the check alone
+  (``signoff run signoff/dprx.toml --only drc --seed N``, N = 2 to 18, each PASS with no
+  marker in the judged rules) drew other windows; ``scripts/drc_windows.py`` counts 232
+  distinct windows over the 18 draws (226 after 13), so 76 windows have been judged by
+  no run.
 * Three mutants of the sign-off's draw over all modules and one of its control draw
   survive; ``doc/verification.rst`` gives each and why none changes what the
   specification defines at the pins. The mutant bar is met.

@@ -71,10 +71,11 @@ Open, with nothing failing:
 - The SRAM figures rest on the kit's typical-only views (`doc/integration.rst`, Estimates).
 - The `rtl` check proves all but 17 of 26,274 compare points of the FEC decoder; those
   rest on 20,000 random cycles.
-- The sign-off's DRC draws 62 of the die's 308 windows. Twelve further draws
-  (`signoff run signoff/dprx.toml --only drc --seed 2` to `13`) on r08's layout, whose
-  GDS equals the release's apart from time stamps, passed too; the 13 draws together
-  cover 226 windows (`scripts/drc_windows.py`), and 82 have not been judged.
+- The sign-off's DRC draws 62 of the die's 308 windows. Seventeen further draws
+  (`signoff run signoff/dprx.toml --only drc --seed 2` to `18`) on r08's layout, whose
+  GDS equals the release's apart from time stamps, passed too; the 18 draws together
+  cover 232 windows (`scripts/drc_windows.py`), and 76 have not been judged; the last
+  five draws added only six new windows.
 - The Liberty models give hold at the outputs optimistically (one clock-to-output arc per
   output); `doc/integration.rst` gives the margin the SoC must keep or time flat.
 
