@@ -1,10 +1,10 @@
-# ORFS synthesis of dprx on ASAP7
+# ORFS synthesis of a level (LEVEL, from the make files) on ASAP7
 
-export DESIGN_NAME = dprx
-export DESIGN_NICKNAME = dprx
+export DESIGN_NAME = $(LEVEL)
+export DESIGN_NICKNAME = $(LEVEL)
 export PLATFORM = asap7
 
-export VERILOG_FILES = $(addprefix $(ROOT)/,$(shell grep -v '^\s*\(#\|//\|$$\)' $(ROOT)/rtl/files.f))
+export VERILOG_FILES = $(addprefix $(ROOT)/,$(shell grep -v '^\s*\(#\|//\|$$\)' $(ROOT)/rtl/files.f) $(filter-out rtl/dprx.sv,rtl/$(LEVEL).sv))
 export SDC_FILE = $(ROOT)/constraints/dprx_func.sdc
 export SYNTH_HDL_FRONTEND = slang
 

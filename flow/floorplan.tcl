@@ -4,7 +4,7 @@ source [file dirname [info script]]/load.tcl
 read_kit_lefs
 read_slow_libraries
 read_verilog $flow_dir/1_synth.v
-link_design dprx
+link_design $level
 read_sdc $root_dir/constraints/dprx_func.sdc
 set_wire_parasitics
 set_dont_use $dont_use_cells

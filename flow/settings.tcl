@@ -10,10 +10,24 @@ set tie_cells {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set thread_count 4
 
+# Level: dprx at two pipes, or the four-pipe dprx_p4
+set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "dprx"}]
+
 # Floorplan
-# The outline is fixed at RTL freeze. doc/floorplan.rst derives it from the first full synthesis.
-set die_width 217.296
-set die_height 135.81
+# Each outline is fixed at RTL freeze. doc/floorplan.rst derives it from the level's synthesis.
+switch $level {
+  dprx {
+    set die_width 217.296
+    set die_height 135.81
+  }
+  dprx_p4 {
+    set die_width 243.648
+    set die_height 152.28
+  }
+  default {
+    error "no settings for level $level"
+  }
+}
 set core_margin 4.32
 set target_utilisation 48.0
 set utilisation_tolerance 2.0
@@ -28,7 +42,10 @@ set deskew_channel 16.2
 set fec_channel 16.2
 set pipe_channel 16.2
 set fec_offset 10.8
-set pipe_row_height 0.40
+# Bottom of the FIFO row as a share of the core height. At four pipes the row spans the
+# middle of the core, so it moves north and leaves the band below it to the FEC logic,
+# framer and repackers.
+set pipe_row_height [expr {$level eq "dprx_p4" ? 0.50 : 0.40}]
 
 # Pins
 set pin_layers {M5 M7}

@@ -25,18 +25,18 @@ proc mark_generated {path comment {note ""}} {
 if {$view eq "abstract"} {
   open_backend_stage $backend_dir/6_final.odb
   functional_mode
-  write_abstract_lef -bloat_occupied_layers $view_dir/dprx.lef
-  mark_generated $view_dir/dprx.lef "# %s"
-  write_verilog -remove_cells {FILLER* TAPCELL*} $view_dir/dprx.v
-  extract_parasitics_to $view_dir/dprx.spef
-  write_sdc -no_timestamp $view_dir/dprx_func.sdc
-  mark_generated $view_dir/dprx_func.sdc "# %s"
+  write_abstract_lef -bloat_occupied_layers $view_dir/$level.lef
+  mark_generated $view_dir/$level.lef "# %s"
+  write_verilog -remove_cells {FILLER* TAPCELL*} $view_dir/$level.v
+  extract_parasitics_to $view_dir/$level.spef
+  write_sdc -no_timestamp $view_dir/${level}_func.sdc
+  mark_generated $view_dir/${level}_func.sdc "# %s"
 
 } elseif {$view eq "shift"} {
   open_backend_stage $backend_dir/6_final.odb 1 $root_dir/constraints/dprx_shift.sdc
   set_case_analysis 1 [get_ports scan_en]
-  write_sdc -no_timestamp $view_dir/dprx_shift.sdc
-  mark_generated $view_dir/dprx_shift.sdc "# %s"
+  write_sdc -no_timestamp $view_dir/${level}_shift.sdc
+  mark_generated $view_dir/${level}_shift.sdc "# %s"
 
 } else {
   # One corner per session, because with both loaded the fast view gets the slow corner's
@@ -59,14 +59,14 @@ if {$view eq "abstract"} {
 
   open_backend_stage $backend_dir/6_final.odb 1 $undriven
   functional_mode
-  read_spef -corner $view $view_dir/dprx.spef
+  read_spef -corner $view $view_dir/$level.spef
 
   # No timing report may run before the model is written. After a full timing update in
   # the same session, its clock-to-output arcs came out 5% (27 ps at SS) above the flat paths.
-  write_timing_model -scene $view -library_name dprx_$view -cell_name dprx $view_dir/dprx_$view.lib
+  write_timing_model -scene $view -library_name ${level}_$view -cell_name $level $view_dir/${level}_$view.lib
   set note ""
   if {$view eq "typ"} {
     set note "Typical corner (TT cell views and the SRAMs' typical views, 0.7 V, 25 C): for integration at nominal conditions; not signed off."
   }
-  mark_generated $view_dir/dprx_$view.lib "/* %s */" $note
+  mark_generated $view_dir/${level}_$view.lib "/* %s */" $note
 }

@@ -2,8 +2,8 @@
 
 # This file is read before mk/flow.mk, so it names the placed database and the shared
 # stage inputs itself, and leaves the flow's own variables to recipe time.
-BACKEND_DIR ?= $(BUILD)/backend
-PLACED_DIR ?= $(BUILD)/flow
+BACKEND_DIR ?= $(LEVEL_BUILD)/backend
+PLACED_DIR ?= $(LEVEL_BUILD)/flow
 BACKEND_THREADS := 4
 ROUTE_THREADS := 8
 BACKEND_COMMON := flow/load.tcl flow/settings.tcl flow/backend.tcl constraints/dprx_func.sdc
@@ -91,7 +91,7 @@ $(BACKEND_DIR)/6_final.gds: $(BACKEND_DIR)/6_final.odb
 	mkdir -p $(BACKEND_DIR)/logs
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR_ASAP7)/KLayout/asap7.lyt \
 	  --output $(BACKEND_DIR)/klayout.lyt --lef-files $(STREAM_LEFS) --reference-dir $(BACKEND_DIR)
-	set -o pipefail; GDS_ALLOW_EMPTY='fake.*' $(TIMED) klayout -zz -rd design_name=dprx \
+	set -o pipefail; GDS_ALLOW_EMPTY='fake.*' $(TIMED) klayout -zz -rd design_name=$(LEVEL) \
 	  -rd in_def=$(BACKEND_DIR)/6_final.def -rd in_files="$(STREAM_GDS)" -rd seal_file= \
 	  -rd out_file=$@ -rd tech_file=$(BACKEND_DIR)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BACKEND_DIR)/logs/6_final_gds.log
@@ -102,8 +102,8 @@ CLOCK_DB ?= $(BACKEND_DIR)/6_final.odb
 CLOCK_SPEF ?= $(BACKEND_DIR)/5_4_clean.spef
 
 clock-check: ## insertion delay and skew of each clock, fails if clk_axi's mean is over 25 ps from clk_core's
-	mkdir -p $(BUILD)/checks/clocks
-	BACKEND_DIR=$(BUILD)/checks/clocks FLOW_DIR=$(PLACED_DIR) FLOW_STAGE=check $(if $(CLOCK_SPEF),CLOCK_SPEF=$(CLOCK_SPEF)) \
+	mkdir -p $(LEVEL_BUILD)/checks/clocks
+	BACKEND_DIR=$(LEVEL_BUILD)/checks/clocks FLOW_DIR=$(PLACED_DIR) FLOW_STAGE=check $(if $(CLOCK_SPEF),CLOCK_SPEF=$(CLOCK_SPEF)) \
 	  CLOCK_DB=$(CLOCK_DB) openroad -no_splash -exit -threads $(BACKEND_THREADS) scripts/clock_check.tcl
 
 # SLVT share of the final database
@@ -111,16 +111,16 @@ vt-share: $(BACKEND_DIR)/6_final.odb ## SLVT share of the cells, fails above 28%
 	VT_DB=$< openroad -no_splash -exit scripts/vt_share.tcl
 
 vt-share-bad: $(BACKEND_DIR)/6_final.odb ## shows vt-share failing on the final database with its RVT cells made SLVT
-	mkdir -p $(BUILD)/checks/vt_bad
-	VT_DB=$< VT_BAD_DB=$(BUILD)/checks/vt_bad/6_final_slvt.odb openroad -no_splash -exit scripts/vt_share_bad.tcl
-	if VT_DB=$(BUILD)/checks/vt_bad/6_final_slvt.odb openroad -no_splash -exit scripts/vt_share.tcl; then \
+	mkdir -p $(LEVEL_BUILD)/checks/vt_bad
+	VT_DB=$< VT_BAD_DB=$(LEVEL_BUILD)/checks/vt_bad/6_final_slvt.odb openroad -no_splash -exit scripts/vt_share_bad.tcl
+	if VT_DB=$(LEVEL_BUILD)/checks/vt_bad/6_final_slvt.odb openroad -no_splash -exit scripts/vt_share.tcl; then \
 	  echo "vt-share passed a database with every RVT cell made SLVT"; exit 1; \
 	else echo "vt-share failed on the SLVT database, as it must"; fi
 
 # Full sign-off run, in the background. The verdict is the last line of the log.
-SIGNOFF_FULL := $(BUILD)/signoff/full
+SIGNOFF_FULL := $(LEVEL_BUILD)/signoff/full
 
-signoff-run: ## full sign-off run in the background, log in build/signoff/full.log
-	mkdir -p $(BUILD)/signoff
-	nohup signoff run signoff/dprx.toml --out $(SIGNOFF_FULL) > $(SIGNOFF_FULL).log 2>&1 & echo $$! > $(SIGNOFF_FULL).pid
+signoff-run: ## full sign-off run of LEVEL in the background, log in its signoff/full.log
+	mkdir -p $(LEVEL_BUILD)/signoff
+	nohup signoff run signoff/$(LEVEL).toml --out $(SIGNOFF_FULL) > $(SIGNOFF_FULL).log 2>&1 & echo $$! > $(SIGNOFF_FULL).pid
 	@echo "signoff runs as process $$(cat $(SIGNOFF_FULL).pid); log in $(SIGNOFF_FULL).log"

@@ -1,10 +1,13 @@
 # Project checks beside the sign-off: four-state reset runs, scan flush and netlist latency
 
-CHECKS_DIR := $(BUILD)/checks
-CHECKS_FLOW := $(BUILD)/flow
+CHECKS_DIR := $(LEVEL_BUILD)/checks
+CHECKS_FLOW := $(LEVEL_BUILD)/flow
 export CHECKS_CELLS := $(CHECKS_DIR)/cells/asap7_cells.v
-export NUM_PIPES := $(shell sed -n 's/^\s*parameter int NUM_PIPES = \([0-9]*\).*/\1/p' rtl/dprx.sv)
-CHECKS_RTL = $(shell grep -v '^\s*\(\#\|$$\)' rtl/files.f)
+# The benches instantiate the level's top by the DPRX_TOP macro, and size their ports by NUM_PIPES,
+# the default of dprx or the value that a derivative's wrapper sets.
+export DPRX_TOP := $(LEVEL)
+export NUM_PIPES := $(if $(filter dprx,$(LEVEL)),$(shell sed -n 's/^\s*parameter int NUM_PIPES = \([0-9]*\).*/\1/p' rtl/dprx.sv),$(shell sed -n 's/^\s*\.NUM_PIPES (\([0-9]*\)).*/\1/p' rtl/$(LEVEL).sv))
+CHECKS_RTL = $(shell grep -v '^\s*\(\#\|$$\)' rtl/files.f) $(filter-out rtl/dprx.sv,rtl/$(LEVEL).sv)
 CHECKS_OPENROAD := openroad -no_splash -exit -threads 1
 
 .PHONY: fourstate fourstate-bad fourstate-netlist fourstate-netlist-bad scan-flush scan-flush-bad \
@@ -104,7 +107,7 @@ scan-flush-bad: $(CHECKS_CELLS) ## shows scan-flush failing on a netlist with on
 # compile and under a second to run.
 LATENCY_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	-Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-SPECIFYIGN --x-initial unique --x-assign unique \
-	--build-jobs 4 -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" --top-module dprx_netlist_latency_tb -GNUM_PIPES=$(NUM_PIPES)
+	--build-jobs 4 -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" --top-module dprx_netlist_latency_tb -GNUM_PIPES=$(NUM_PIPES) +define+DPRX_TOP=$(LEVEL)
 LATENCY_BENCH := tb/dprx_tb_pkg.sv tb/dprx_tb_clocks.sv tb/dprx_tb_axi.sv
 LATENCY_MODELS := $(wildcard tb/macros/*.sv)
 
@@ -135,7 +138,7 @@ latency-netlist-bad: $(CHECKS_CELLS) ## shows latency-netlist failing on a desig
 	@$(call netlist_ready,$(synth_netlist))
 	@mkdir -p $(CHECKS_DIR)/latency_bad
 	@inner=$(CHECKS_DIR)/latency_bad/$(call checks_tag,$(synth_netlist))_inner.v; \
-	sed -E 's/^module dprx( |\()/module dprx_inner\1/' $(synth_netlist) > $$inner; \
-	grep -q '^module dprx_inner' $$inner || { echo "no dprx module in $(synth_netlist)"; exit 1; }; \
-	$(call latency_run,$(CHECKS_DIR)/latency_bad/$(call checks_tag,$(synth_netlist)),$$inner tests/cases/latency_bad/dprx.sv); \
+	sed -E 's/^module $(LEVEL)( |\()/module $(LEVEL)_inner\1/' $(synth_netlist) > $$inner; \
+	grep -q '^module $(LEVEL)_inner' $$inner || { echo "no $(LEVEL) module in $(synth_netlist)"; exit 1; }; \
+	$(call latency_run,$(CHECKS_DIR)/latency_bad/$(call checks_tag,$(synth_netlist)),+define+DPRX_INNER=$(LEVEL)_inner +define+DPRX_PIPES=$(NUM_PIPES) $$inner tests/cases/latency_bad/dprx.sv); \
 	$(call expect_failure,latency-netlist,tests/cases/latency_bad)

@@ -3,11 +3,11 @@
 
 SIGNOFF_CI := $(BUILD)/signoff/ci
 
-.PHONY: ci ci-function ci-units ci-flow ci-checks
+.PHONY: ci ci-function ci-units ci-flow ci-checks ci-p4-function ci-p4-flow
 
 ci: ## everything CI runs
 	$(MAKE) ci-units
-	$(MAKE) -j2 --output-sync=target ci-function ci-flow
+	$(MAKE) -j4 --output-sync=target ci-function ci-flow ci-p4-function ci-p4-flow
 	$(MAKE) ci-checks
 
 ci-units: ## model tests, lint, the unit testbenches, the four-state reset run and the pin list check
@@ -36,3 +36,15 @@ ci-flow: ## the flow through detailed placement, its checks and the early sign-o
 ci-checks: ## scan flush of the placed netlist, with the check seen to fail on a cut chain
 	$(MAKE) scan-flush
 	$(MAKE) scan-flush-bad
+
+# The four-pipe level: function checks, and its flow only to the floorplan stage, so that CI
+# keeps near 20 minutes. Its constraints are held to the limits on the synthesised netlist.
+ci-p4-function: ## dprx_p4: testbench, latency run and the sign-off's function checks
+	$(MAKE) test LEVEL=dprx_p4
+	$(MAKE) latency LEVEL=dprx_p4
+	signoff run signoff/dprx_p4.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/dprx_p4/signoff/ci
+
+ci-p4-flow: ## dprx_p4: synthesis, floorplan stage and its checks, early sign-off on the netlist
+	$(MAKE) floorplan LEVEL=dprx_p4
+	$(MAKE) check-floorplan-planned check-floorplan-pixels-bad LEVEL=dprx_p4
+	signoff run signoff/dprx_p4.toml --early $(BUILD)/dprx_p4/flow/1_synth.v --out $(BUILD)/dprx_p4/signoff/early

@@ -1,12 +1,14 @@
 # Implementation flow: ORFS synthesis, then our own OpenROAD stages to detailed placement
 
-FLOW_DIR ?= $(BUILD)/flow
+FLOW_DIR ?= $(LEVEL_BUILD)/flow
 ORFS_DIR := $(FLOW_DIR)/orfs
-ORFS_RESULTS := $(ORFS_DIR)/results/asap7/dprx/base
+ORFS_RESULTS := $(ORFS_DIR)/results/asap7/$(LEVEL)/base
 FLOW_THREADS := 4
 OPENROAD := openroad -no_splash -exit -threads $(FLOW_THREADS)
 TIMED := /usr/bin/time -f '%e s, %M kB peak'
-RTL_FILES = $(shell grep -v '^\s*\(\#\|//\|$$\)' rtl/files.f 2>/dev/null)
+RTL_FILES = $(shell grep -v '^\s*\(\#\|//\|$$\)' rtl/files.f 2>/dev/null) $(LEVEL_TOP)
+# A derivative's top is a wrapper of its own beside the RTL of dprx
+LEVEL_TOP := $(filter-out rtl/dprx.sv,rtl/$(LEVEL).sv)
 STAGE_COMMON := flow/load.tcl flow/settings.tcl constraints/dprx_func.sdc
 
 # The platform overwrites DONT_USE_CELLS, so ours goes on the command line. DFFHQx4 has no
@@ -33,7 +35,7 @@ $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/synth.key
 	set -o pipefail; $(TIMED) $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(ORFS_DIR) \
 	  DONT_USE_CELLS='$(SYNTH_DONT_USE)' synth 2>&1 | tee $(FLOW_DIR)/logs/synth.log
 	cp $(ORFS_RESULTS)/1_2_yosys.v $@
-	cp $(ORFS_DIR)/reports/asap7/dprx/base/synth_stat.txt $(FLOW_DIR)/reports/synth_stat.txt
+	cp $(ORFS_DIR)/reports/asap7/$(LEVEL)/base/synth_stat.txt $(FLOW_DIR)/reports/synth_stat.txt
 	grep -E 'Chip area|cells$$' $(FLOW_DIR)/reports/synth_stat.txt | tail -3
 
 # Own stages: name, the key and result of the stage before it, and extra inputs
@@ -65,7 +67,7 @@ flow-ci: $(FLOW_DIR)/global_place.odb ## flow through global placement with its 
 	    { grep -E '^FAIL|^flow_ci|^Error' $(FLOW_DIR)/logs/flow_ci_$$mode.log; exit 1; }; \
 	  tail -1 $(FLOW_DIR)/logs/flow_ci_$$mode.log; \
 	done
-	signoff run signoff/dprx.toml --early $(FLOW_DIR)/global_place.odb --out $(FLOW_DIR)/early
+	signoff run signoff/$(LEVEL).toml --early $(FLOW_DIR)/global_place.odb --out $(FLOW_DIR)/early
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(FLOW_DIR)/detail_place.odb ## utilisation, keep-outs, pins, orientation, chains, layers

@@ -1,21 +1,28 @@
 # Full sign-off: the whole flow to GDS, the sign-off command and the project's own checks
-# Hours of run time, so it stays out of CI.
+# Hours of run time, so it stays out of CI. The levels run one after the other, because two
+# detailed routes at once do not fit in the machine's memory.
 
-SIGNOFF_DIR := $(BUILD)/signoff/full
-FINAL_NETLIST := $(BUILD)/backend/6_final.v
+SIGNOFF_LEVELS ?= $(LEVELS)
+SIGNOFF_DIR = $(LEVEL_BUILD)/signoff/full
+FINAL_NETLIST = $(LEVEL_BUILD)/backend/6_final.v
 
-.PHONY: signoff signoff-own
+.PHONY: signoff signoff-level signoff-own
 
-signoff: ## from a clean checkout to GDS, then the sign-off run and the own checks
+signoff: ## every level from a clean checkout to GDS, sign-off run and own checks (SIGNOFF_LEVELS= picks levels)
+	status=0; for level in $(SIGNOFF_LEVELS); do \
+	  $(MAKE) signoff-level LEVEL=$$level || status=1; \
+	done; exit $$status
+
+signoff-level: ## one level (LEVEL=) to GDS, then its sign-off run and own checks
 	$(MAKE) place
 	$(MAKE) cts grt route eco clean-route finish
 	$(MAKE) views
-	mkdir -p $(BUILD)/signoff
-	signoff run signoff/dprx.toml --out $(SIGNOFF_DIR) > $(SIGNOFF_DIR).log 2>&1; \
+	mkdir -p $(LEVEL_BUILD)/signoff
+	signoff run signoff/$(LEVEL).toml --out $(SIGNOFF_DIR) > $(SIGNOFF_DIR).log 2>&1; \
 	  status=$$?; tail -3 $(SIGNOFF_DIR).log; \
 	  $(MAKE) signoff-own && exit $$status
 
-signoff-own: ## the own checks on the final layout and netlist, each also seen to fail
+signoff-own: ## the own checks of a level (LEVEL=) on its final layout and netlist, each also seen to fail
 	$(MAKE) check-floorplan check-floorplan-bad
 	$(MAKE) vt-share vt-share-bad
 	$(MAKE) clock-check
@@ -29,7 +36,7 @@ signoff-own: ## the own checks on the final layout and netlist, each also seen t
 	$(MAKE) latency-netlist-bad
 
 .PHONY: bus-slack
-BUS_DB ?= $(BUILD)/backend/5_1_grt.odb
+BUS_DB ?= $(LEVEL_BUILD)/backend/5_1_grt.odb
 
 bus-slack: ## worst setup and hold slack and routed layers of each long bus of the bus plan (BUS_DB=, optional BUS_SPEF=)
-	BUS_DB=$(BUS_DB) FLOW_DIR=$(BUILD)/flow openroad -no_splash -exit scripts/bus_slack.tcl
+	BUS_DB=$(BUS_DB) FLOW_DIR=$(LEVEL_BUILD)/flow openroad -no_splash -exit scripts/bus_slack.tcl

@@ -1,20 +1,20 @@
 # Hand-off views of the final database, their committed copies in views/ and the pin list check
 
 VIEW_DIR := $(BACKEND_DIR)/views
-VIEW_FILES := $(addprefix $(VIEW_DIR)/,dprx.lef dprx.v dprx.spef dprx_func.sdc dprx_shift.sdc dprx_slow.lib dprx_typ.lib dprx_fast.lib dprx_pins.csv)
+VIEW_FILES := $(addprefix $(VIEW_DIR)/$(LEVEL),.lef .v .spef _func.sdc _shift.sdc _slow.lib _typ.lib _fast.lib _pins.csv)
 VIEW_INPUTS := flow/views.tcl flow/backend.tcl flow/load.tcl flow/settings.tcl constraints/dprx_func.sdc constraints/dprx_shift.sdc
 HANDOFF_DIR := views
-HANDOFF_FILES := dprx.lef dprx_slow.lib dprx_typ.lib dprx_fast.lib dprx_func.sdc dprx_shift.sdc dprx_pins.csv
-PIN_LIST ?= $(HANDOFF_DIR)/dprx_pins.csv
+HANDOFF_FILES := $(addprefix $(LEVEL),.lef _slow.lib _typ.lib _fast.lib _func.sdc _shift.sdc _pins.csv)
+PIN_LIST ?= $(HANDOFF_DIR)/$(LEVEL)_pins.csv
 
 .PHONY: views pin-list handoff check-pin-list check-pin-list-bad
 
 views: $(VIEW_FILES) ## LEF abstract, netlist, SPEF, SDC of each mode, Liberty at slow, typical and fast, pin list
 
-pin-list: $(VIEW_DIR)/dprx_pins.csv ## every block pin of the final database, in the port-table order of doc/interface.rst
+pin-list: $(VIEW_DIR)/$(LEVEL)_pins.csv ## every block pin of the final database, in the port-table order of doc/interface.rst
 
 handoff: $(addprefix $(VIEW_DIR)/,$(HANDOFF_FILES)) ## views of the final database, pin list checked, copied into views/
-	python3 scripts/check_pin_list.py $(VIEW_DIR)/dprx_pins.csv
+	python3 scripts/check_pin_list.py $(VIEW_DIR)/$(LEVEL)_pins.csv
 	mkdir -p $(HANDOFF_DIR)
 	cp $^ $(HANDOFF_DIR)/
 	ls -l $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES))
@@ -31,18 +31,18 @@ define view_session
 	  $(TIMED) openroad -no_splash -exit -threads $(BACKEND_THREADS) flow/views.tcl 2>&1 | tee $(BACKEND_DIR)/logs/views_$(1).log
 endef
 
-$(VIEW_DIR)/dprx.lef: $(VIEW_DIR)/views.key
+$(VIEW_DIR)/$(LEVEL).lef: $(VIEW_DIR)/views.key
 	$(call view_session,abstract)
 
-$(addprefix $(VIEW_DIR)/,dprx.v dprx.spef dprx_func.sdc): $(VIEW_DIR)/dprx.lef
+$(addprefix $(VIEW_DIR)/$(LEVEL),.v .spef _func.sdc): $(VIEW_DIR)/$(LEVEL).lef
 
-$(VIEW_DIR)/dprx_shift.sdc: $(VIEW_DIR)/views.key
+$(VIEW_DIR)/$(LEVEL)_shift.sdc: $(VIEW_DIR)/views.key
 	$(call view_session,shift)
 
-$(VIEW_DIR)/dprx_%.lib: $(VIEW_DIR)/dprx.lef
+$(VIEW_DIR)/$(LEVEL)_%.lib: $(VIEW_DIR)/$(LEVEL).lef
 	$(call view_session,$*)
 
-$(VIEW_DIR)/dprx_pins.csv: $(VIEW_DIR)/views.key scripts/pin_list.py scripts/port_table.py doc/interface.rst
+$(VIEW_DIR)/$(LEVEL)_pins.csv: $(VIEW_DIR)/views.key scripts/pin_list.py scripts/port_table.py doc/interface.rst
 	PIN_DB=$(BACKEND_DIR)/6_final.odb PIN_LIST=$@ NUM_PIPES=$(NUM_PIPES) \
 	  openroad -python -no_splash -exit scripts/pin_list.py
 

@@ -1,24 +1,29 @@
 # Worst setup and hold slack and routed layers of each long bus of the bus plan
-# (openroad: BUS_DB=<database> [BUS_SPEF=<spef>] openroad -exit scripts/bus_slack.tcl)
+# (openroad: BUS_DB=<database> [BUS_SPEF=<spef> | BUS_PLACED=1] openroad -exit scripts/bus_slack.tcl)
 
 set ::env(BACKEND_DIR) [file dirname $::env(BUS_DB)]
 source $::env(ROOT)/flow/backend.tcl
-open_backend_stage $::env(BUS_DB)
+# A placed database has no clock tree yet, so its clocks are ideal.
+open_backend_stage $::env(BUS_DB) [expr {![info exists ::env(BUS_PLACED)]}]
 functional_mode
 if {[info exists ::env(BUS_SPEF)]} {
   read_corner_parasitics $::env(BUS_SPEF)
+} elseif {[info exists ::env(BUS_PLACED)]} {
+  estimate_parasitics -placement
 } else {
   estimate_parasitics -global_routing
 }
 
-# Register pins of a unit, by the instance path that synthesis keeps
+# Register pins of a unit, by the instance path that synthesis keeps. A derivative's units
+# sit inside its wrapper's instance of dprx.
 set registers [all_registers -cells]
+set unit_prefix [expr {$level eq "dprx" ? "" : "u_dprx/"}]
 
 proc unit_pins {pattern direction} {
-  global registers
+  global registers unit_prefix
   set pins {}
   foreach inst $registers {
-    if {[string match $pattern [get_full_name $inst]]} {
+    if {[string match $unit_prefix$pattern [get_full_name $inst]]} {
       lappend pins {*}[get_pins -of_objects $inst -filter "direction == $direction"]
     }
   }

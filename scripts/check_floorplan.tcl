@@ -111,7 +111,7 @@ if {$stage eq "floorplan" && abs($utilisation - $utilisation_target) > $utilisat
   fail [format "utilisation at the floorplan is %.1f%%, not %.0f%% +- %.0f" $utilisation $utilisation_target $utilisation_band]
 }
 
-if {$stage ne "placed"} {
+if {$stage eq "floorplan"} {
   if {[llength $failures]} {
     puts "check_floorplan: [llength $failures] failures on $design"
     exit 1
@@ -144,7 +144,7 @@ for {set first 0} {$first < [llength $macros]} {incr first} {
   }
 }
 
-# Keep-outs: no standard cell inside a macro's halo
+# Keep-outs: no standard cell inside a macro's halo, once the cells are placed
 set halo_x [expr {round($macro_halo_x * $unit)}]
 set halo_y [expr {round($macro_halo_y * $unit)}]
 set intruders 0
@@ -155,7 +155,7 @@ foreach inst $macros {
   set bottom [expr {[$box yMin] - $halo_y}]
   set top [expr {[$box yMax] + $halo_y}]
   foreach cell $cells {
-    if {![$cell isPlaced]} {
+    if {$stage ne "placed" || ![$cell isPlaced]} {
       continue
     }
     set that [$cell getBBox]
@@ -193,6 +193,46 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# Pixel pins: each pipe's pins within the span of its own FIFO pair
+set pair_span {}
+foreach inst $macros {
+  if {[regexp {g_pipe\\?\[(\d+)\\?\]} [$inst getName] -> pipe]} {
+    set box [$inst getBBox]
+    if {[dict exists $pair_span $pipe]} {
+      lassign [dict get $pair_span $pipe] west east
+      dict set pair_span $pipe [list [expr {min($west, [$box xMin])}] [expr {max($east, [$box xMax])}]]
+    } else {
+      dict set pair_span $pipe [list [$box xMin] [$box xMax]]
+    }
+  }
+}
+set pixel_pins 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[regexp {^pix_data\[(\d+)\]$} $name -> bit]} {
+    set pipe [expr {$bit / 144}]
+  } elseif {![regexp {^pix_(valid|sof|eol)\[(\d+)\]$} $name -> flag pipe]} {
+    continue
+  }
+  incr pixel_pins
+  if {![dict exists $pair_span $pipe]} {
+    fail "pin $name belongs to pipe $pipe, which has no FIFO pair"
+    continue
+  }
+  lassign [dict get $pair_span $pipe] west east
+  foreach pin [$bterm getBPins] {
+    set box [$pin getBBox]
+    if {[$box xMin] < $west || [$box xMax] > $east} {
+      fail [format "pin %s is at x %.3f, outside pipe %d's FIFO pair (%.3f to %.3f)" $name \
+        [microns [$box xMin]] $pipe [microns $west] [microns $east]]
+    }
+  }
+}
+puts "pixel pins: $pixel_pins over [dict size $pair_span] FIFO pairs"
+if {$pixel_pins == 0 || $pixel_pins != 147 * [dict size $pair_span]} {
+  fail "$pixel_pins pixel pins for [dict size $pair_span] FIFO pairs, not 147 each"
+}
+
 # Routing layers: nothing but supply above M7, and a mesh on M8 and M9
 set mesh {}
 foreach net [$block getNets] {
@@ -224,6 +264,16 @@ foreach layer $supply_top {
   if {![dict exists $mesh $layer]} {
     fail "the supply has no straps on $layer"
   }
+}
+
+# The rest needs stitched chains.
+if {$stage eq "planned"} {
+  if {[llength $failures]} {
+    puts "check_floorplan: [llength $failures] failures on $design"
+    exit 1
+  }
+  puts "check_floorplan: $stage targets hold on $design"
+  exit 0
 }
 
 # Scan: every flop but the reset synchronisers is a scan flop on one chain of its own domain

@@ -35,7 +35,7 @@ command -v iverilog > /dev/null && command -v vvp > /dev/null || { echo "FAIL fo
 # The RTL's deskew assertion is skipped (-gno-assertions), and the one message accepted from
 # Icarus is that some always_comb blocks wake on a whole vector instead of a part of it.
 accepted='constant selects in always_\* processes are not fully supported'
-if ! iverilog -g2012 -gno-assertions -P "dprx_fourstate_tb.NUM_PIPES=$pipes" -s dprx_fourstate_tb -o "$output/bench.vvp" \
+if ! iverilog -g2012 -gno-assertions -DDPRX_TOP=${DPRX_TOP:-dprx} -P "dprx_fourstate_tb.NUM_PIPES=$pipes" -s dprx_fourstate_tb -o "$output/bench.vvp" \
     "${sources[@]}" tb/macros/*.sv "$cells" tb/dprx_fourstate_tb.sv > "$output/build.log" 2>&1; then
   grep -m5 -iE 'error|sorry' "$output/build.log"
   echo "FAIL fourstate: the bench does not build (see $output/build.log)"

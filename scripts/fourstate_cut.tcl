@@ -11,7 +11,7 @@ foreach macro $macro_masters {
   read_lef $platform_dir/lef/$macro.lef
 }
 read_verilog $::env(FOURSTATE_NETLIST)
-link_design dprx
+link_design $level
 
 # With SETN left floating, the synchroniser flops never assert the pixel reset.
 set cut 0

@@ -41,7 +41,7 @@ else
 fi
 
 # Shift through every chain, also those the trace could not follow, to show what they do
-if ! iverilog -g2012 -P "dprx_scan_tb.NUM_PIPES=$pipes" -s dprx_scan_tb -o "$output/bench.vvp" \
+if ! iverilog -g2012 -DDPRX_TOP=${DPRX_TOP:-dprx} -P "dprx_scan_tb.NUM_PIPES=$pipes" -s dprx_scan_tb -o "$output/bench.vvp" \
     "$netlist" tb/macros/*.sv "$cells" tb/dprx_scan_tb.sv > "$output/build.log" 2>&1 \
     || grep -qiE 'error|sorry' "$output/build.log"; then
   grep -m5 -iE 'error|sorry' "$output/build.log"

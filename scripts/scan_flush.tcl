@@ -11,7 +11,7 @@ foreach macro $macro_masters {
   read_lef $platform_dir/lef/$macro.lef
 }
 read_verilog $::env(SCAN_NETLIST)
-link_design dprx
+link_design $level
 
 set block [ord::get_db_block]
 set chain_count 8

@@ -26,7 +26,7 @@ UNITS = [
 ]
 
 # What is left at the top: the module itself and its reset synchronisers
-GLUE = re.compile(r"dprx(\.u_(core|axi|pix)_reset)?")
+GLUE = re.compile(r"dprx(_p\d+|\.u_(core|axi|pix)_reset)?")
 
 
 def read_stat(path):
@@ -118,6 +118,8 @@ def main():
             raise SystemExit(f"unit_size: cell types of {name} do not add up to its count")
 
         path = name.split("$", 1)[1] if "$" in name else name
+        # A derivative's wrapper holds dprx as u_dprx
+        path = re.sub(r"^dprx_p\d+\.u_dprx(?=\.|$)", "dprx", path)
         key, label, sub = place(path)
         row = rows.setdefault(key, {"label": label, "cells": 0, "flops": 0, "macros": 0, "subs": {}})
         targets = [row]

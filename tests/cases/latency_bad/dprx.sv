@@ -1,8 +1,14 @@
-// Bad input of make latency-netlist-bad: dprx with eight more registers on the lane pins in
-// front of the netlist (renamed dprx_inner), so every slot reaches its FIFO eight cycles later.
-// The port widths are those of NUM_PIPES = 2.
+// Bad input of make latency-netlist-bad: the level's top with eight more registers on the lane
+// pins in front of its netlist (top renamed LEVEL_inner), so every slot reaches its FIFO eight
+// cycles later. The make file names the level and its pipe count.
 
-module dprx (
+`ifndef DPRX_TOP
+`define DPRX_TOP dprx
+`define DPRX_INNER dprx_inner
+`define DPRX_PIPES 2
+`endif
+
+module `DPRX_TOP (
   input  logic         clk_core,
   input  logic         clk_axi,
   input  logic         clk_pix,
@@ -11,10 +17,10 @@ module dprx (
   input  logic         rst_pix_n,
   input  logic [131:0] lane_data,
   input  logic [3:0]   lane_valid,
-  output logic [287:0] pix_data,
-  output logic [1:0]   pix_valid,
-  output logic [1:0]   pix_sof,
-  output logic [1:0]   pix_eol,
+  output logic [144*`DPRX_PIPES-1:0] pix_data,
+  output logic [`DPRX_PIPES-1:0] pix_valid,
+  output logic [`DPRX_PIPES-1:0] pix_sof,
+  output logic [`DPRX_PIPES-1:0] pix_eol,
   input  logic [11:0]  axi_awaddr,
   input  logic         axi_awvalid,
   output logic         axi_awready,
@@ -45,7 +51,7 @@ module dprx (
     lane_delay <= {lane_delay[6:0], {lane_valid, lane_data}};
   end
 
-  dprx_inner u_inner (
+  `DPRX_INNER u_inner (
     .clk_core    (clk_core),
     .clk_axi     (clk_axi),
     .clk_pix     (clk_pix),

@@ -1,0 +1,70 @@
+# Antthrush-DPRX at four pipes (dprx_p4), a flat block of its own
+include = "signoff/dprx_p4.limits.toml"
+design = "designs/dprx_p4.json"
+
+[files]
+synth = "build/dprx_p4/flow/1_synth.v"
+odb = "build/dprx_p4/backend/6_final.odb"
+gds = "build/dprx_p4/backend/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dprx_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dprx_shift.sdc"]
+
+# SRAMs: kit views, own behavioural models (the shipped register-file models have other ports)
+[[macro]]
+name = "fakeram7_256x34"
+model = ["tb/macros/fakeram7_256x34.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.sv"]
+
+# scan is stitched after global placement
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and chains are stitched after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_axi_n", "rst_pix_n"]
+modes = ["func"]
+reason = "each reset port enters its own domain's reset synchroniser"
+
+# Pixel clock crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_dprx.g_pipe[*].u_pipe.u_repacker.write_pointer_gray", "u_dprx.g_pipe[*].u_pipe.u_unpacker.read_pointer_gray", "u_dprx.g_pipe[*].u_pipe.u_flush.flush_request", "u_dprx.g_pipe[*].u_pipe.u_flush.core_busy", "u_dprx.g_pipe[*].u_pipe.u_flush.pix_flush", "u_dprx.g_pipe[*].u_pipe.u_flush.pix_seen", "u_dprx.u_regs.pipe_enable"]
+reason = "Gray-coded FIFO pointers, the flush request and handshake registers and the pipe enable, each from a flop into a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_dprx.g_pipe[*].u_pipe.u_fifo.frame_start_bits"]
+to = ["u_dprx.g_pipe[*].u_pipe.u_fifo.read_frame_start"]
+reason = "frame-start bits of FIFO entries, read only at entries that the synchronised write pointer shows as written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_dprx.u_regs.pipe_height", "u_dprx.u_regs.pipe_width", "u_dprx.u_regs.pipe_bpc"]
+reason = "pipe configuration, held while the pipe is disabled and taken on the pixel side only while the synchronised enable is low"
+
+# Ports with fixed or ignored bits
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp", "axi_rresp"]
+reason = "every AXI response is OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]", "axi_wdata[15]", "axi_wdata[31]"]
+reason = "address bits 1:0 are ignored, and no register has a field at data bit 15 or 31"
