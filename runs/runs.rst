@@ -129,3 +129,15 @@ decided something has a record beside this table.
      - 65,943
      - 13,775 with macros (52%)
      - ``release_1.0.rst``
+   * - r09
+     - cea1706 (RTL 053be6a)
+     - 4 (``dprx_p4``)
+     - detailed placement
+     - +51.7
+     - 0
+     - +15.7 (ideal clocks)
+     - n/a
+     - n/a
+     - 86,005
+     - 11,140 + 5,716 macros
+     - ``r09_p4_placement.rst``
