@@ -157,3 +157,56 @@ Second reading
      - A pipe that loses its slots is not flushed. The slots already steered reach the
        FIFO and the pixel side drains it.
      - ``act`` (stream losing its slots, last frame output in full)
+
+Four-pipe derivative
+--------------------
+
+The derivative ``dprx_p4`` (the same RTL at four pipes) was reviewed in the same way,
+from the requirements and the plan's section on the derivative.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The 588 pixel pins take 129.4 um of the north edge, but two rows of two FIFO
+       pairs are only 66 um wide. Pipes 0 and 1 in the south row then sit 31 to 97 um
+       east of their pins, and their buses cross the north row's macros and the other
+       pipes' buses.
+     - high
+     - One row of four pairs against the east core edge, each pair under its own pins.
+       No two-row arrangement.
+     - ``make check-floorplan LEVEL=dprx_p4`` (each pipe's pixel pins within its
+       pair's span, seen to fail with two pipes' pins exchanged by
+       ``make check-floorplan-pixels-bad``), the pixel bus in ``bus_plan.rst``
+   * - D2
+     - Four pairs against the east edge span x 107 to 239 and cover the core's centre,
+       where ``dprx`` keeps the framer and registers. The FEC logic, framer and four
+       repackers then crowd the rows south of the row at about 80% density.
+     - high
+     - The FIFO row moves north of the middle (bottom at half the core height), the
+       unpackers sit between it and the pins, the band south of it takes the FEC logic,
+       framer and repackers, and the register unit goes under the control pins.
+     - run r09: band at 40.5% density, framer-to-pipes bus +406.6 ps and
+       configuration fan-out +425.2 ps at placement (``runs/r09_p4_placement.rst``)
+   * - D3
+     - CI took 1,478 s for ``dprx`` alone. A second level placed the same way adds
+       about 16 minutes.
+     - medium
+     - For ``dprx_p4`` CI runs the function checks, synthesis, the floorplan stage with
+       its checks and the early sign-off on the synthesised netlist, beside the
+       ``dprx`` flow.
+     - CI time, recorded in the README
+   * - D4
+     - The size check allows 1.5 times the ``cells`` setting, so ``cells = 170000``
+       lets 255,000 cells pass although the setting was described as a ceiling.
+     - low
+     - None to the value, which is twice the level's first synthesis as for ``dprx``.
+       The limits file says what the check allows.
+     - sign-off ``size`` figure of ``dprx_p4`` against the 85,206 cells of its
+       synthesis (``plan.rst``)

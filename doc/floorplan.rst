@@ -49,8 +49,8 @@ area       29,511                26,535
 The ratio is exactly 1.6, and the utilisation at the floorplan is 12,771 / 26,535 =
 48.1%. The outline is fixed once the RTL is frozen. Until then, ``make check-floorplan``
 reports the utilisation of each new synthesis against 48% +- 2, and the outline is
-derived again only if it leaves that band. (The first synthesis, at four pipes, had
-about 85,000 cells and gave a die of 243.648 x 152.28 um by the same steps.)
+derived again only if it leaves that band. The four-pipe level has an outline of its
+own, derived under Four-pipe derivative below.
 
 Scan flops, port buffers and timing repair are added after this point, so the placed
 utilisation is higher (50.3% after detailed placement).
@@ -178,3 +178,176 @@ signal above M7, the M8/M9 mesh, and the eight chains with their domains.
 ``make check-floorplan-bad`` runs the same script on ``tests/cases/floorplan_bad`` (a
 square die, a rotated SRAM, a cell in its halo, pins on the south edge and on M3, and
 settings that route signals on M9), where it must fail.
+
+Four-pipe derivative
+--------------------
+
+``dprx_p4`` keeps the U of ``dprx``. The front ends, the deskew row and the FEC buffers
+stand where they stand in ``dprx``, and the east region holds four pipes in one row of
+four FIFO pairs against the east core edge, pipe 0 westmost. Each pair sits under its
+own 147 pixel pins, with its unpacker and output register between the pair and the
+pins, so every pixel bus runs straight north over its own pipe and never passes the
+deskew or FEC macros. The same scripts build it (``make floorplan LEVEL=dprx_p4``, into
+``build/dprx_p4/flow/``), and the only settings that differ are the outline and the
+height of the FIFO row.
+
+Outline
+~~~~~~~
+
+The outline follows the method of ``dprx``. The synthesis at four pipes (``make synth
+LEVEL=dprx_p4``, ``reports/synth_stat.txt``) gives these areas, with LEF sizes for the
+macros:
+
+========================================  ============
+item                                      area (um2)
+========================================  ============
+standard cells (85,188 cells)             10,559
+8 x ``fakeram7_256x34`` (8.93 x 42.0)     3,000
+2 x ``fakeregfile_64x64`` (8.36 x 28.0)   468
+8 x ``fakeregfile_128x64`` (8.36 x 33.6)  2,247
+total                                     16,275
+core at 48%                               33,906
+========================================  ============
+
+The report's chip area of 16,143 um2 counts the macros at their Liberty areas (365.5 um2
+for a ``fakeram7_256x34`` against 375.1 um2 from its LEF), so we take the macros from
+the LEF as for ``dprx``. With W = 1.6 H and the same 4.32 um margin, (W - 8.64)(H -
+8.64) = 33,906 um2 gives H = 152.6 um, or 533 whole rows of core. The outline of this
+level was fixed before this synthesis at 532 rows, one row lower, and we keep it, since
+the one row moves the utilisation only from 48.0% to 48.2%:
+
+=========  ====================  ====================
+           die (um)              core (um)
+=========  ====================  ====================
+width      243.648               235.008 (4,352 sites)
+height     152.280               143.640 (532 rows)
+area       37,103                33,757
+=========  ====================  ====================
+
+The ratio is exactly 1.6, and the utilisation at the floorplan is 16,275 / 33,757 =
+48.2% (``logs/floorplan.log``). ``make check-floorplan-planned LEVEL=dprx_p4`` reports
+48.3% on ``floorplan.odb``, whose cells include the 665 tie cells added by the floorplan
+stage, and 51.1% on ``scan_swap.odb``, after taps, end caps and scan flops.
+
+Macros
+~~~~~~
+
+The deskew row and the FEC buffers are placed as in ``dprx``. The FIFO row is four
+pairs of ``fakeregfile_128x64``, each around a 16.2 um channel, 132.1 um in all. It ends
+0.55 um inside the east core edge, and its bottom is at half the core height, rounded up
+onto the 2.16 um grid (y = 77.76 um). These are the origins that ``macros.log`` gives
+(lower-left corner, in the die):
+
+==============================  ======================  ========  =======  ======
+macro                           master                  x (um)    y (um)   orient
+==============================  ======================  ========  =======  ======
+deskew lane 0, even entries     ``fakeram7_256x34``     4.320     4.320    MY
+deskew lane 0, odd entries      ``fakeram7_256x34``     29.484    4.320    R0
+deskew lane 1, even entries     ``fakeram7_256x34``     38.502    4.320    MY
+deskew lane 1, odd entries      ``fakeram7_256x34``     63.666    4.320    R0
+deskew lane 2, even entries     ``fakeram7_256x34``     72.684    4.320    MY
+deskew lane 2, odd entries      ``fakeram7_256x34``     97.848    4.320    R0
+deskew lane 3, even entries     ``fakeram7_256x34``     106.866   4.320    MY
+deskew lane 3, odd entries      ``fakeram7_256x34``     132.030   4.320    R0
+FEC buffer, high half           ``fakeregfile_64x64``   151.848   4.320    MY
+FEC buffer, low half            ``fakeregfile_64x64``   176.418   4.320    R0
+pipe 0 FIFO, high half          ``fakeregfile_128x64``  106.704   77.760   MY
+pipe 0 FIFO, low half           ``fakeregfile_128x64``  131.274   77.760   R0
+pipe 1 FIFO, high half          ``fakeregfile_128x64``  139.752   77.760   MY
+pipe 1 FIFO, low half           ``fakeregfile_128x64``  164.322   77.760   R0
+pipe 2 FIFO, high half          ``fakeregfile_128x64``  172.800   77.760   MY
+pipe 2 FIFO, low half           ``fakeregfile_128x64``  197.370   77.760   R0
+pipe 3 FIFO, high half          ``fakeregfile_128x64``  205.848   77.760   MY
+pipe 3 FIFO, low half           ``fakeregfile_128x64``  230.418   77.760   R0
+==============================  ======================  ========  =======  ======
+
+In ``dprx`` the FIFO row stands at 0.4 of the core height. At four pipes that would put
+it at y = 62.64 to 96.24 um, and the core's centre (121.8, 76.1) would fall in pipe 0's
+FIFO channel, which is the middle of the U where ``dprx`` keeps the framer and register
+unit. The FEC logic, the framer and four repackers would then be squeezed into the rows
+south of the row and east of the deskew macros. We move the row north instead (finding
+D2 in ``design_review.rst``), to half the core height, so that its bottom is 1.6 um
+above the centre line. That leaves a band between the south macros and the row, 31.4 um
+high over the deskew row (from y = 46.32 um) and 45.4 um high over the FEC buffers (from
+y = 32.32 um), which reaches the south core edge east of the FEC pair. Above the row,
+35.5 um of rows remain between its halo and the north core edge for the unpackers and
+output registers.
+
+One row of four pairs is used rather than two rows of two (finding D1). A row of two
+pairs is 66.1 um wide, but the 588 pixel pins need at least 84.7 um of edge even at the
+closest pitch that the pin script accepts (0.144 um, which keeps 0.288 um on each of M5
+and M7). In two rows, two pipes would also sit a FIFO row further south, and their 294
+pixel nets would cross the north row's macros and unpackers and each other's buses,
+which is the risk of the 576-bit pixel bus that the floorplan must avoid. In one row
+every pipe's pins fit over its own pair at 0.224 um.
+
+Logic regions
+~~~~~~~~~~~~~
+
+The scripts place only macros and pins. The placer is expected to put the logic in these
+regions, and the placement run of this level judges them by the density of the band and
+the placed slack of the framer-to-pipes bus and the configuration fan-out:
+
+===================================  ========================================================
+region                               logic
+===================================  ========================================================
+north-west (x 4 to 56 um)            the four lane front ends, under their lane pins
+under the AXI pins (x 66 to 107 um)  register unit, west of pipe 0 and above deskew lane 2
+band south of the FIFO row           FEC syndrome and solver logic next to the FEC buffers,
+                                     the MTP framer, and the four repackers, each on the
+                                     south side of its own pair
+FIFO channels                        each pipe's FIFO logic (frame-start bits, pointers and
+                                     their synchronisers)
+north of the FIFO row                each pipe's unpacker and output register, between its
+                                     pair and its pins
+deskew and FEC channels              each lane's FIFO control, and the FEC read and
+                                     correction logic, as in ``dprx``
+===================================  ========================================================
+
+The register unit moves from the middle of the U to the west, next to its AXI pins, so
+its configuration fan-out to pipes 2 and 3 now crosses most of the die. Where it enters
+the pixel side it is bounded to one core period, as in ``dprx``.
+
+Pins
+~~~~
+
+All 855 signal pins are on the north edge, in the order of the interface specification.
+The pin script is the same as for ``dprx``. The lane and control groups share the edge
+west of pipe 0's pair (4.32 to 106.70 um) in proportion to their pin counts, and each
+pixel group spans its own pair. The figures below are read from ``scan_swap.odb``
+(x of the first and last pin centre, and the mean pitch):
+
+===================================  ======  =================  ==========  ================
+group                                pins    pins at x (um)     pitch (um)  layers
+===================================  ======  =================  ==========  ================
+lanes 0 to 3, word bits then valid   136     4.52 to 56.27      0.383       M5
+clocks, resets and test              24      56.65 to 65.48     0.384       M5
+AXI and ``irq``                      107     65.87 to 106.52    0.384       M5
+pixel pipe 0, data then flags        147     106.81 to 139.50   0.224       M5 (74), M7 (73)
+pixel pipe 1                         147     139.88 to 172.57   0.224       M5 (74), M7 (73)
+pixel pipe 2                         147     172.91 to 205.60   0.224       M5 (74), M7 (73)
+pixel pipe 3                         147     205.98 to 238.67   0.224       M5 (74), M7 (73)
+===================================  ======  =================  ==========  ================
+
+The lane and control pins, at 0.383 um, stay on M5 alone, while the pixel pins alternate
+and stand 0.448 um apart on each layer. ``make check-floorplan-planned LEVEL=dprx_p4``
+finds every pixel pin inside the x range of its own pipe's pair (588 pins over 4
+pairs).
+
+Scan
+~~~~
+
+The eight chains keep the domains and strips of ``dprx``. The scan swap converts 10,787
+flops, and the six flops of the reset synchronisers stay off the chains. Chain lengths
+from the stitch after global placement (``logs/scan_stitch.log``):
+
+=======  =========  ===============
+chains   domain     flops per chain
+=======  =========  ===============
+0 to 3   clk_core   1,539
+4        clk_core   1,540
+5        clk_axi    563
+6, 7     clk_pix    1,264
+=======  =========  ===============
+
+The shift test time grows with the longest chain, 1,540 flops against 1,293 in ``dprx``.

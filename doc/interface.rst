@@ -2,7 +2,8 @@ Antthrush-DPRX interface
 ========================
 
 This document gives what can be seen at the ports and registers of ``dprx``, fully
-enough to verify the block from it. The link format and the units are in
+enough to verify the block from it. It holds for ``dprx_p4`` too, which is the same
+block at P = 4 (see Four pipes below). The link format and the units are in
 ``plan.rst``.
 
 Ports
@@ -161,3 +162,43 @@ a frame start on a slot while the residue holds bytes   the residue is dropped; 
 an entry with the frame-start bit while a line is       the line and frame are abandoned without
 being output                                            ``pix_eol``; the new frame starts with ``pix_sof``
 ======================================================  =================================================
+
+Four pipes
+----------
+
+``dprx_p4`` has the ports and registers above, with P = 4. Its pixel ports are
+``pix_data[575:0]``, ``pix_valid[3:0]``, ``pix_sof[3:0]`` and ``pix_eol[3:0]``, and
+``ID`` reads ``32'hD921_0104``. Of the 855 signal pins, counted from the west, pins 1 to
+136 are the lanes, 137 to 160 the clocks, resets and test ports, and 161 to 267 the AXI
+port and ``irq``. The pixel ports follow in pipe order:
+
+====  ===============  =======================================  ==========
+pipe  ``pix_data``     ``pix_valid``, ``pix_sof``, ``pix_eol``  pins
+====  ===============  =======================================  ==========
+0     bits 143 to 0    bit 0                                    268 to 414
+1     bits 287 to 144  bit 1                                    415 to 561
+2     bits 431 to 288  bit 2                                    562 to 708
+3     bits 575 to 432  bit 3                                    709 to 855
+====  ===============  =======================================  ==========
+
+Within each group the data bits come first in ascending order, then ``pix_valid``,
+``pix_sof`` and ``pix_eol``. For example, pin 268 is ``pix_data[0]``, pin 411 is
+``pix_data[143]`` and pin 414 is ``pix_eol[0]``.
+
+The pipe registers and overflow bits at P = 4 are:
+
+====  =============  =============  ===============  ====================================
+pipe  ``PIPE_CTRL``  ``PIPE_SIZE``  ``PIPE_STATUS``  overflow bit of ``IRQ_STATUS`` and
+                                                     ``IRQ_ENABLE``
+====  =============  =============  ===============  ====================================
+0     0x100          0x104          0x108            4
+1     0x110          0x114          0x118            5
+2     0x120          0x124          0x128            6
+3     0x130          0x134          0x138            7
+====  =============  =============  ===============  ====================================
+
+The words at 0x10C, 0x11C, 0x12C and 0x13C read zero. In the VC tables every value of a
+slot's stream field names a pipe, so an enabled slot with stream 2 or 3, which ``dprx``
+does not steer, goes to pipe 2 or 3 here. The MTP header's valid byte counts and
+frame-start flags of streams 2 and 3 are used in the same way as those of streams 0
+and 1.

@@ -10,7 +10,9 @@ scaler as four pixels per pixel clock. It is one flat block (level and top modul
 
 The parameter ``NUM_PIPES`` (written P below) sets the number of stream pipes, and so
 the number of concurrent streams. It may be 2 to 4. Its RTL default is chosen from the
-cell count of the first full synthesis (see ``runs/``).
+cell count of the first full synthesis (see ``runs/``). The same RTL is also built at
+four pipes as a second level, ``dprx_p4``, which is described at the end of this
+document.
 
 This document is the reference for the RTL, the reference model (``model/``) and the
 testbench. Port, register and conflict rules are in ``interface.rst``, the long buses
@@ -563,3 +565,113 @@ commit       change                                                           re
                                                                               could only be listed as unchecked
                                                                               (``runs/r04``)
 ===========  ===============================================================  ==================================
+
+Four-pipe derivative
+--------------------
+
+``dprx_p4`` is the receiver at four stream pipes: four concurrent streams, four pixel
+ports and 18 SRAM macros (8 ``fakeram7_256x34``, 2 ``fakeregfile_64x64`` and 8
+``fakeregfile_128x64``). Its top module, also named ``dprx_p4`` (``rtl/dprx_p4.sv``),
+holds ``dprx`` as ``u_dprx`` with ``NUM_PIPES`` set to 4, so that both blocks can sit in
+one SoC netlist and the testbench overrides no parameter. Every make target builds it
+with ``LEVEL=dprx_p4`` into ``build/dprx_p4/``, and it has its own sign-off
+configuration and limits (``signoff/dprx_p4.toml``).
+
+The RTL is the frozen RTL of ``dprx``. A change that this level needs may reach
+``dprx`` only under a ``NUM_PIPES`` condition that leaves the two-pipe netlist as it
+is, or else ``dprx`` is signed off again in the same release. Clocks, resets, modes,
+scan chains, port names and budgets are those of ``dprx``. The ports and registers at
+P = 4 are in ``interface.rst`` and the floorplan in ``floorplan.rst``.
+
+Size at four pipes
+~~~~~~~~~~~~~~~~~~
+
+The flow's synthesis (``make synth LEVEL=dprx_p4``) gives 85,206 cells, 18 of them SRAM
+macros, with 10,793 flip-flops. This is the planned size of the level. The sign-off
+limits set ``cells`` at 170,000, twice the plan as for ``dprx``, and the size check
+allows 1.5 times that setting.
+
+``make unit-size LEVEL=dprx_p4`` splits it by unit. Beside it are the figures of
+``make unit-size`` at two pipes, from the same RTL. Macros are not counted as cells.
+
+=====================  ============  ============  ============  ============
+unit                   cells, P = 2  flops, P = 2  cells, P = 4  flops, P = 4
+=====================  ============  ============  ============  ============
+lane front ends (4)    23,425        3,060         23,333        3,060
+deskew                 3,469         582           3,469         582
+FEC decoder            14,239        1,080         14,425        1,080
+MTP framer             2,375         495           2,331         525
+register unit          4,252         584           5,116         680
+stream pipes           18,437        2,430         37,071        4,860
+clock, reset and test  33            6             33            6
+total                  66,230        8,237         85,778        10,793
+=====================  ============  ============  ============  ============
+
+The four stream pipes in the same run:
+
+==============================================  ======  ======  ======  ======  =====
+part                                            pipe 0  pipe 1  pipe 2  pipe 3  flops
+==============================================  ======  ======  ======  ======  =====
+repacker                                        3,320   3,234   3,234   3,234   430
+FIFO (frame-start bits, pointer synchronisers)  977     977     977     977     161
+unpacker                                        5,004   4,838   4,607   4,752   581
+flush                                           59      59      59      59      15
+configuration capture, clock gates              176     176     176     176     28
+stream pipe                                     9,536   9,284   9,053   9,198   1,215
+==============================================  ======  ======  ======  ======  =====
+
+Only the framer, the register unit and the pipes depend on P. The front ends, the
+deskew and the FEC decoder are the same logic at both sizes, and their differences
+(-92 and +186 cells) come from ABC, whose result for identical logic varies by a few
+percent with the names and order of its netlist. The four unpackers show the same
+thing: they are identical in RTL and range from 4,607 to 5,004 cells.
+
+The framer gains 30 flops, the byte budgets and flags of streams 2 and 3. The register
+unit gains 96: the configuration of pipes 2 and 3 (58 flops for enable, bits per
+component, width and height) and their status and frame counters in the core-status
+part (38). The pipes come to twice their two-pipe figure within 1%.
+
+The hierarchical run gives 85,796 cells with the macros, 590 (0.7%) more than the flow's
+85,206, with the same 10,793 flops. Of the difference, 495 cells are logic that a kept
+boundary holds apart (the front ends' and FEC decoder's own logic, the deskew lanes, and
+each pipe's FIFO, flush and synchronisers), which the flow's synthesis flattens into
+their parents. The unpackers add 86 and the FEC solvers 9.
+
+Latency at four pipes
+~~~~~~~~~~~~~~~~~~~~~
+
+The cap stays at 56 core cycles, and the path has the same steps and stations as at
+two pipes:
+
+=============================================  =========  ========================
+step                                           two pipes  four pipes
+=============================================  =========  ========================
+input register                                 1          1
+block assembly                                 4          4
+header check and descramble                    1          1
+deskew write, read at minimum fill, output     3          3
+station, deskew to FEC                         1          1
+FEC frame fill                                 30         30
+syndrome close, locators and error values      6          6
+FEC buffer read and correction                 2          2
+framer lookup and steering                     1          1
+station, framer to pipes                       1          1
+repacker and FIFO write                        3          3
+total                                          53         53
+spare                                          3          3
+measured (``make latency``)                    51         see ``verification.rst``
+=============================================  =========  ========================
+
+A pipe adds no step. The framer decodes the byte budgets of all four streams in its one
+lookup cycle, and every pipe has its own repacker and FIFO, which work in parallel. The
+part that feels the extra pipes is the station on the bus to the pipes. Its 134 shared
+bits (slot data, byte count and frame-start flag) each drive the landing registers of
+four repackers instead of two, spread along a FIFO row of about 132 um instead of 66 um,
+and each pipe has its own slot-valid and has-slots bit besides. This bus must still
+close in its one cycle with buffering alone, because a second station would take one of
+the three spare cycles. At placement it had +406.6 ps of setup slack at the slow corner
+(run r09, ``runs/r09_p4_placement.rst``).
+
+The two-pipe figure is the latency bench's on the RTL and ``make latency-netlist``'s on
+the synthesised, placed and final netlists of run r08. ``make latency LEVEL=dprx_p4``
+runs the same bench on ``dprx_p4``.
