@@ -1,6 +1,6 @@
 # Testbench builds and runs (Verilator)
 
-SIM_BUILD := $(BUILD)/tb
+SIM_BUILD := $(LEVEL_BUILD)/tb
 SIM_JOBS ?= 4
 SIM_PERIOD_NS := 0.8888
 SIM_RUNS ?= workload fec skew skew_limit act bpc overflow disable resets header_error latency lock
@@ -10,6 +10,13 @@ SIM_RTL ?= $(if $(wildcard rtl/files.f),$(shell grep -v '^\s*\(#\|$$\)' rtl/file
 SIM_MODELS ?= $(wildcard tb/macros/*.sv)
 SIM_CELLS ?= -v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 SIM_TB_COMMON := tb/dprx_tb_pkg.sv tb/dprx_tb_clocks.sv tb/dprx_tb_axi.sv
+
+# A derivative level adds its wrapper, which the benches instantiate by DPRX_TOP. The benches
+# then read P from ID and take their cases from tests/cases/pP.
+ifneq ($(LEVEL),dprx)
+SIM_RTL += rtl/$(LEVEL).sv
+SIM_DEFINES := +define+DPRX_TOP=$(LEVEL)
+endif
 
 # Same simulator settings as the sign-off bench build, so run times compare
 SIM_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
@@ -22,12 +29,12 @@ sim-build: $(SIM_BUILD)/bench/Vdprx_tb ## build the sign-off testbench
 
 $(SIM_BUILD)/bench/Vdprx_tb: $(SIM_RTL) $(SIM_MODELS) $(SIM_TB_COMMON) tb/dprx_tb.sv
 	@mkdir -p $(@D)
-	$(SIM_VERILATOR) --top-module dprx_tb --Mdir $(@D) $(SIM_TB_COMMON) $(SIM_RTL) $(SIM_MODELS) $(SIM_CELLS) tb/dprx_tb.sv > $(@D)/build.log 2>&1 \
+	$(SIM_VERILATOR) $(SIM_DEFINES) --top-module dprx_tb --Mdir $(@D) $(SIM_TB_COMMON) $(SIM_RTL) $(SIM_MODELS) $(SIM_CELLS) tb/dprx_tb.sv > $(@D)/build.log 2>&1 \
 		|| { grep -m5 '%Error' $(@D)/build.log; exit 1; }
 
 $(SIM_BUILD)/latency/Vdprx_latency_tb: $(SIM_RTL) $(SIM_MODELS) $(SIM_TB_COMMON) tb/dprx_latency_tb.sv
 	@mkdir -p $(@D)
-	$(SIM_VERILATOR) --top-module dprx_latency_tb --Mdir $(@D) $(SIM_TB_COMMON) $(SIM_RTL) $(SIM_MODELS) $(SIM_CELLS) tb/dprx_latency_tb.sv > $(@D)/build.log 2>&1 \
+	$(SIM_VERILATOR) $(SIM_DEFINES) --top-module dprx_latency_tb --Mdir $(@D) $(SIM_TB_COMMON) $(SIM_RTL) $(SIM_MODELS) $(SIM_CELLS) tb/dprx_latency_tb.sv > $(@D)/build.log 2>&1 \
 		|| { grep -m5 '%Error' $(@D)/build.log; exit 1; }
 
 # A run passes when its last line, apart from FIGURE lines and the simulator's closing

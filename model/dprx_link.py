@@ -141,11 +141,13 @@ class StreamSource:
     """One stream's frames, fed into MTPs as their slot capacity allows.
 
     formats maps a frame number to the (bpc, width, height) that holds from that
-    frame on, for a pipe that is reconfigured between frames.
+    frame on, for a pipe that is reconfigured between frames. start_bytes caps the
+    valid bytes of the MTP in which a frame starts, and tail_bytes follow every frame
+    as valid bytes that belong to no frame, which the receiver must drop.
     """
 
     def __init__(self, stream, bpc, width, height, frames, start_mtp=0,
-                 frame_starts=None, byte_cap=None, formats=None):
+                 frame_starts=None, byte_cap=None, formats=None, start_bytes=None, tail_bytes=0):
         self.stream = stream
         self.bpc = bpc
         self.width = width
@@ -154,6 +156,8 @@ class StreamSource:
         self.frame_starts = dict(frame_starts or {})
         self.start_mtp = start_mtp
         self.byte_cap = byte_cap
+        self.start_bytes = start_bytes
+        self.tail_bytes = tail_bytes
         self.formats = {0: (bpc, width, height)}
         self.formats.update(formats or {})
         for format_bpc, format_width, format_height in self.formats.values():
@@ -166,7 +170,8 @@ class StreamSource:
 
     def copy(self):
         return StreamSource(self.stream, self.bpc, self.width, self.height, self.frames,
-                            self.start_mtp, self.frame_starts, self.byte_cap, self.formats)
+                            self.start_mtp, self.frame_starts, self.byte_cap, self.formats,
+                            self.start_bytes, self.tail_bytes)
 
     def format(self, frame):
         """(bpc, width, height) of a frame."""
@@ -185,13 +190,15 @@ class StreamSource:
             if self.frame >= self.frames or mtp < self.frame_starts.get(self.frame, 0):
                 return 0, False, b""
             bpc, width, height = self.format(self.frame)
-            self.data = pack_frame(self.stream, self.frame, width, height, bpc)
+            self.data = pack_frame(self.stream, self.frame, width, height, bpc) + self.tail(self.frame)
             self.position = 0
             self.begin_mtp[self.frame] = mtp
             start = True
         limit = capacity
         if self.byte_cap is not None:
             limit = min(limit, self.byte_cap(mtp, capacity))
+        if start and self.start_bytes is not None:
+            limit = min(limit, self.start_bytes)
         count = min(limit, len(self.data) - self.position)
         chunk = self.data[self.position:self.position + count]
         self.position += count
@@ -200,6 +207,9 @@ class StreamSource:
             self.frame += 1
             self.data = None
         return count, start, chunk
+
+    def tail(self, frame):
+        return bytes((29 * frame + 71 * self.stream + 13 * n + 1) & 0xFF for n in range(self.tail_bytes))
 
 
 class VcTable:

@@ -2,6 +2,10 @@
 
 `timescale 1ns/1ps
 
+`ifndef DPRX_TOP
+`define DPRX_TOP dprx
+`endif
+
 module dprx_fourstate_tb;
 
   parameter int NUM_PIPES = 2;
@@ -77,7 +81,7 @@ module dprx_fourstate_tb;
   logic [7:0]               scan_in = 'x;
   wire  [7:0]               scan_out;
 
-  dprx dut (
+  `DPRX_TOP dut (
     .clk_core    (clk_core),
     .clk_axi     (clk_axi),
     .clk_pix     (clk_pix),
@@ -230,7 +234,7 @@ module dprx_fourstate_tb;
 
   // Case
   // The configuration writes and lane words of one testbench case, by default the latency
-  // case, which runs both pipes at full valid duty.
+  // case of this number of pipes, which runs every pipe at full valid duty.
   string        case_folder = "tests/cases/latency";
   int           stimulus_cycles = 0;
   int           stimulus_limit = STIMULUS_DEPTH;
@@ -306,6 +310,7 @@ module dprx_fourstate_tb;
   logic [31:0] id_value;
 
   initial begin
+    if (NUM_PIPES != 2) case_folder = $sformatf("tests/cases/p%0d/latency", NUM_PIPES);
     void'($value$plusargs("case=%s", case_folder));
     void'($value$plusargs("stimulus_limit=%d", stimulus_limit));
     void'($value$plusargs("minimum_groups=%d", minimum_groups));

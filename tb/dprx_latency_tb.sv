@@ -1,5 +1,9 @@
 // Latency from the lane pins to the stream FIFO write ports, on the latency case
 
+`ifndef DPRX_TOP
+`define DPRX_TOP dprx
+`endif
+
 module dprx_latency_tb;
 
   timeunit 1ns;
@@ -51,7 +55,7 @@ module dprx_latency_tb;
   logic                     irq;
   logic [7:0]               scan_out;
 
-  dprx dut (
+  `DPRX_TOP dut (
     .clk_core    (clk_core),
     .clk_axi     (clk_axi),
     .clk_pix     (clk_pix),
@@ -122,6 +126,7 @@ module dprx_latency_tb;
 
   // Case data
   string        case_root = "tests/cases";
+  int           pipes = 0;
   dprx_case     test_case;
   int           stimulus_cycles = 0;
   logic [135:0] stimulus [STIMULUS_DEPTH];
@@ -139,8 +144,11 @@ module dprx_latency_tb;
     int    byte_start;
     int    byte_count;
     int    first_cycle;
+    string root;
 
-    test_case = new("latency", case_root);
+    // A function call as an argument of new breaks the C++ that the simulator writes
+    root = pipe_case_root(case_root, pipes);
+    test_case = new("latency", root);
     problem = test_case.load();
     if (problem != "") fail({"case latency: ", problem});
     if (test_case.events.size() != 0) fail("the latency case must not have events");
@@ -154,7 +162,7 @@ module dprx_latency_tb;
       fields = $fscanf(fd, "%d %d %d %d\n", pipe, byte_start, byte_count, first_cycle);
       if (fields == 4) begin
         if (slot_count == SLOT_DEPTH) fail("latency.txt longer than the bench holds");
-        if (pipe < 0 || pipe >= MAX_PIPES) fail($sformatf("latency.txt names pipe %0d", pipe));
+        if (pipe < 0 || pipe >= pipes) fail($sformatf("latency.txt names pipe %0d", pipe));
         slot_pipe[slot_count] = pipe;
         slot_byte_start[slot_count] = byte_start;
         slot_first_cycle[slot_count] = first_cycle;
@@ -188,8 +196,10 @@ module dprx_latency_tb;
   endtask
 
   // FIFO write monitor
+  // A probe bound into each stream pipe reports its writes (dprx_latency_write_probe below).
   // Read on the rising edge, stim_line still names the line that this edge samples, so the
   // difference between a write edge and the edge that sampled a lane word is taken directly.
+  int probes [MAX_PIPES] = '{default: 0};
   int written_bytes [MAX_PIPES];
   int entry_base [MAX_PIPES];
   int next_slot [MAX_PIPES];
@@ -200,6 +210,15 @@ module dprx_latency_tb;
     for (int i = from_slot; i < slot_count; i++)
       if (slot_pipe[i] == pipe) return i;
     return slot_count;
+  endfunction
+
+  function automatic void register_probe(input string path, input int pipe);
+    if (pipe < 0 || pipe >= MAX_PIPES) begin
+      $display("BENCH FAIL no pipe number in the probe path %s", path);
+      failed = 1;
+      return;
+    end
+    probes[pipe]++;
   endfunction
 
   task automatic note_write(input int pipe, input int fill);
@@ -217,13 +236,6 @@ module dprx_latency_tb;
     end
   endtask
 
-  for (genvar p = 0; p < MAX_PIPES; p++) begin : g_watch
-    if (p < dut.NUM_PIPES) begin : g_present
-      always @(posedge clk_core)
-        if (stimulus_on && dut.g_pipe[p].u_pipe.fifo_write) note_write(p, int'(dut.g_pipe[p].u_pipe.fifo_write_fill));
-    end
-  end
-
   // Watchdog
   initial begin : watchdog
     wait (stimulus_cycles > 0);
@@ -232,16 +244,11 @@ module dprx_latency_tb;
   end
 
   initial begin : run
-    void'($value$plusargs("cases=%s", case_root));
-    load_case();
-    clocks.set_pix_period_ps(test_case.pix_period_ps);
-    for (int p = 0; p < MAX_PIPES; p++) begin
-      written_bytes[p] = 0;
-      entry_base[p] = 0;
-      next_slot[p] = find_slot(p, 0);
-    end
+    logic [31:0] id;
 
+    void'($value$plusargs("cases=%s", case_root));
     #0.1;
+    if (failed) $finish;
     rst_core_n = 1'b0;
     rst_axi_n = 1'b0;
     rst_pix_n = 1'b0;
@@ -250,6 +257,20 @@ module dprx_latency_tb;
     rst_core_n = 1'b1;
     rst_axi_n = 1'b1;
     repeat (3) @(posedge clk_axi);
+
+    // The number of pipes picks the case folder, and every pipe must have its probe
+    axi.read(12'h000, id);
+    pipes = int'(id[7:0]);
+    if (id[31:16] !== 16'hD921 || pipes < 2 || pipes > MAX_PIPES) fail($sformatf("ID reads 0x%08h", id));
+    for (int p = 0; p < MAX_PIPES; p++)
+      if (probes[p] != int'(p < pipes)) fail($sformatf("pipe %0d: %0d FIFO write probes", p, probes[p]));
+    load_case();
+    clocks.set_pix_period_ps(test_case.pix_period_ps);
+    for (int p = 0; p < MAX_PIPES; p++) begin
+      written_bytes[p] = 0;
+      entry_base[p] = 0;
+      next_slot[p] = find_slot(p, 0);
+    end
     foreach (test_case.writes[i])
       if (test_case.writes[i].cycle == 0) axi.write(test_case.writes[i].address, test_case.writes[i].data);
 
@@ -274,3 +295,31 @@ module dprx_latency_tb;
   end
 
 endmodule
+
+// FIFO write probe, bound into every stream pipe
+// It takes its pipe's number from its own instance path, so the bench names no path inside
+// the design, whichever top holds the pipes.
+module dprx_latency_write_probe (
+  input logic       fifo_write,
+  input logic [4:0] fifo_write_fill
+);
+
+  int pipe = -1;
+
+  initial begin
+    string path;
+    path = $sformatf("%m");
+    for (int i = 0; i + 7 < path.len(); i++)
+      if (path.substr(i, i + 6) == "g_pipe[") pipe = path.getc(i + 7) - "0";
+    dprx_latency_tb.register_probe(path, pipe);
+  end
+
+  always @(posedge dprx_latency_tb.clk_core)
+    if (dprx_latency_tb.stimulus_on && fifo_write) dprx_latency_tb.note_write(pipe, int'(fifo_write_fill));
+
+endmodule
+
+bind dprx_stream_pipe dprx_latency_write_probe u_latency_probe (
+  .fifo_write      (fifo_write),
+  .fifo_write_fill (fifo_write_fill)
+);

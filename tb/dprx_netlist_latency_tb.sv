@@ -1,5 +1,9 @@
 // Latency from the lane pins to the stream FIFO macros' write pins, on a netlist or the RTL
 
+`ifndef DPRX_TOP
+`define DPRX_TOP dprx
+`endif
+
 module dprx_netlist_latency_tb;
 
   timeunit 1ns;
@@ -54,7 +58,7 @@ module dprx_netlist_latency_tb;
   logic                     irq;
   logic [7:0]               scan_out;
 
-  dprx dut (
+  `DPRX_TOP dut (
     .clk_core    (clk_core),
     .clk_axi     (clk_axi),
     .clk_pix     (clk_pix),
@@ -143,8 +147,11 @@ module dprx_netlist_latency_tb;
     int    byte_start;
     int    byte_count;
     int    first_cycle;
+    string root;
 
-    test_case = new("latency", case_root);
+    // A function call as an argument of new breaks the C++ that the simulator writes
+    root = pipe_case_root(case_root, NUM_PIPES);
+    test_case = new("latency", root);
     problem = test_case.load();
     if (problem != "") fail({"case latency: ", problem});
     if (test_case.events.size() != 0) fail("the latency case must not have events");

@@ -2,6 +2,10 @@
 
 `timescale 1ns/1ps
 
+`ifndef DPRX_TOP
+`define DPRX_TOP dprx
+`endif
+
 module dprx_scan_tb;
 
   parameter int NUM_PIPES = 2;
@@ -38,7 +42,7 @@ module dprx_scan_tb;
   wire                      axi_rvalid;
   wire                      irq;
 
-  dprx dut (
+  `DPRX_TOP dut (
     .clk_core    (scan_clock),
     .clk_axi     (scan_clock),
     .clk_pix     (scan_clock),

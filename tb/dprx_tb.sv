@@ -1,5 +1,10 @@
 // Self-checking top-level testbench of dprx, one case of tests/cases per run
 
+// DPRX_TOP names the block under test, dprx or its four-pipe configuration dprx_p4
+`ifndef DPRX_TOP
+`define DPRX_TOP dprx
+`endif
+
 module dprx_tb;
 
   timeunit 1ns;
@@ -67,7 +72,7 @@ module dprx_tb;
   logic                   irq;
   logic [7:0]             scan_out;
 
-  dprx dut (
+  `DPRX_TOP dut (
     .clk_core    (clk_core),
     .clk_axi     (clk_axi),
     .clk_pix     (clk_pix),
@@ -179,9 +184,12 @@ module dprx_tb;
   task automatic load_case();
     string problem;
     string file;
+    string root;
     int    lines;
 
-    test_case = new(test_name, case_root);
+    // A function call as an argument of new breaks the C++ that the simulator writes
+    root = pipe_case_root(case_root, pipes);
+    test_case = new(test_name, root);
     problem = test_case.load();
     if (problem != "") fail({"case ", test_name, ": ", problem});
     stimulus_cycles = test_case.cycles;
@@ -563,15 +571,24 @@ module dprx_tb;
   endtask
 
   // While the core is in reset, an access to an AXI-domain register completes as usual and
-  // one to a core-domain register waits until the core is out of reset.
-  task automatic core_reset_accesses(input int cycle, input int hold);
+  // one to a core-domain register waits until the core is out of reset. A case write that
+  // falls in the reset goes out together with the read, and must wait as well.
+  task automatic core_reset_accesses(input int cycle, input int hold, input bit with_write,
+                                     input logic [11:0] write_address, input logic [31:0] write_data);
     logic [31:0] data;
+    bit          same_edge;
     wait_cycle(cycle + 4);
     if (rst_core_n) fail("rst_core_n not asserted by its event");
     if (hold >= 24) check_id();
-    axi.read(LINK_STATUS, data);
-    $display("rst_core_n at cycle %0d held %0d: LINK_STATUS read presented in the reset completed at cycle %0d",
-             cycle, hold, stim_line);
+    if (with_write) begin
+      axi.write_and_read_apart(write_address, write_data, LINK_STATUS, data, same_edge);
+      $display("rst_core_n at cycle %0d held %0d: write of 0x%03h and LINK_STATUS read presented in the reset completed at cycle %0d",
+               cycle, hold, write_address, stim_line);
+    end else begin
+      axi.read(LINK_STATUS, data);
+      $display("rst_core_n at cycle %0d held %0d: LINK_STATUS read presented in the reset completed at cycle %0d",
+               cycle, hold, stim_line);
+    end
     if (!rst_core_n) fail("LINK_STATUS read completed while rst_core_n is asserted");
     if (data[4:0] !== 5'b0) fail($sformatf("LINK_STATUS reads 0x%08h right after a core reset", data));
   endtask
@@ -624,6 +641,7 @@ module dprx_tb;
     logic [31:0] data;
     logic [31:0] mask;
     int          argument;
+    bit          with_write;
   } register_item_t;
 
   localparam int ITEM_WRITE = 0;
@@ -639,28 +657,50 @@ module dprx_tb;
     items.insert(at, item);
   endfunction
 
+  function automatic int core_reset_holding(int cycle);
+    foreach (test_case.events[i])
+      if (test_case.events[i].kind == "reset_core" && cycle > test_case.events[i].cycle
+          && cycle < test_case.events[i].cycle + test_case.events[i].argument) return i;
+    return -1;
+  endfunction
+
   task automatic register_traffic();
     register_item_t items[$];
     register_item_t item;
+    int             reset_write [int];
 
     foreach (test_case.writes[i]) begin
+      int holding;
       if (test_case.writes[i].cycle == 0) continue;
-      item = '{test_case.writes[i].cycle, ITEM_WRITE, test_case.writes[i].address, test_case.writes[i].data, '1, 0};
+      // The first write of a core-domain register that falls inside a core reset is presented
+      // with that reset's read. The bench issues accesses one after another, and the read
+      // holds until the core is out of reset, so a separate write would come too late.
+      holding = core_reset_holding(test_case.writes[i].cycle);
+      if (holding >= 0 && is_core_register(test_case.writes[i].address) && !reset_write.exists(holding)) begin
+        reset_write[holding] = i;
+        continue;
+      end
+      item = '{test_case.writes[i].cycle, ITEM_WRITE, test_case.writes[i].address, test_case.writes[i].data, '1, 0, 0};
       items.push_back(item);
     end
     foreach (test_case.events[i]) begin
-      item = '{test_case.events[i].cycle, ITEM_WRITE, '0, '0, '1, test_case.events[i].argument};
+      item = '{test_case.events[i].cycle, ITEM_WRITE, '0, '0, '1, test_case.events[i].argument, 0};
       case (test_case.events[i].kind)
         "reset_core": item.kind = ITEM_CORE;
         "reset_pix": item.kind = ITEM_PIX;
         "reset_axi": item.kind = ITEM_AXI;
         default: continue;
       endcase
+      if (reset_write.exists(i)) begin
+        item.with_write = 1;
+        item.address = test_case.writes[reset_write[i]].address;
+        item.data = test_case.writes[reset_write[i]].data;
+      end
       insert_item(items, item);
     end
     foreach (test_case.reads[i]) begin
       item = '{test_case.reads[i].cycle, ITEM_READ, test_case.reads[i].address, test_case.reads[i].value,
-               test_case.reads[i].mask, 0};
+               test_case.reads[i].mask, 0, 0};
       insert_item(items, item);
     end
 
@@ -668,7 +708,7 @@ module dprx_tb;
       background_until(items[i].cycle);
       case (items[i].kind)
         ITEM_WRITE: register_write(items[i].address, items[i].data);
-        ITEM_CORE: core_reset_accesses(items[i].cycle, items[i].argument);
+        ITEM_CORE: core_reset_accesses(items[i].cycle, items[i].argument, items[i].with_write, items[i].address, items[i].data);
         ITEM_PIX: pix_reset_accesses(items[i].cycle, items[i].argument);
         ITEM_AXI: axi_reset(items[i].cycle, items[i].argument);
         ITEM_READ: axi.check(items[i].address, items[i].data, items[i].mask, $sformatf("at cycle %0d", items[i].cycle));
@@ -835,8 +875,6 @@ module dprx_tb;
     if (!$value$plusargs("test=%s", test_name)) fail("no +test=<case> given");
     void'($value$plusargs("cases=%s", case_root));
     if ($test$plusargs("quiet_registers")) background_on = 0;
-    load_case();
-    clocks.set_pix_period_ps(test_case.pix_period_ps);
     clear_shadow();
     note_enables();
     for (int p = 0; p < MAX_PIPES; p++) begin
@@ -847,12 +885,6 @@ module dprx_tb;
       disabled_edges[p] = 0;
       valid_history[p] = '0;
     end
-    foreach (test_case.writes[i])
-      foreach (test_case.events[j])
-        if (test_case.events[j].kind == "reset_axi" && test_case.writes[i].cycle > test_case.events[j].cycle)
-          case_rewrites_after_axi_reset = 1;
-    window_first = stimulus_cycles / 4;
-    window_last = 3 * stimulus_cycles / 4;
 
     // Power-on reset
     // The resets fall after time 0 so that the synchronisers see an edge.
@@ -869,6 +901,16 @@ module dprx_tb;
     rst_axi_n = 1'b1;
     repeat (3) @(posedge clk_axi);
     check_id();
+
+    // The case folder follows the number of pipes that ID gives
+    load_case();
+    clocks.set_pix_period_ps(test_case.pix_period_ps);
+    foreach (test_case.writes[i])
+      foreach (test_case.events[j])
+        if (test_case.events[j].kind == "reset_axi" && test_case.writes[i].cycle > test_case.events[j].cycle)
+          case_rewrites_after_axi_reset = 1;
+    window_first = stimulus_cycles / 4;
+    window_last = 3 * stimulus_cycles / 4;
     repeat (4) @(posedge clk_pix);
     checking_on = 1;
     for (int p = 0; p < MAX_PIPES; p++)

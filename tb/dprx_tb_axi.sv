@@ -153,6 +153,12 @@ module dprx_tb_axi (
   // build's splitting of long processes away from fork bookkeeping.
   task automatic write_and_read(input logic [11:0] address, input logic [31:0] data,
                                 output logic [31:0] read_data, output bit same_edge);
+    write_and_read_apart(address, data, address, read_data, same_edge);
+  endtask
+
+  task automatic write_and_read_apart(input logic [11:0] address, input logic [31:0] data,
+                                      input logic [11:0] read_address, output logic [31:0] read_data,
+                                      output bit same_edge);
     bit write_taken;
     bit read_taken;
     bit write_done;
@@ -169,12 +175,12 @@ module dprx_tb_axi (
     axi_wstrb = 4'hF;
     axi_awvalid = 1'b1;
     axi_wvalid = 1'b1;
-    axi_araddr = address;
+    axi_araddr = read_address;
     axi_arvalid = 1'b1;
     waited = 0;
     while (!(write_done && read_done)) begin
       @(posedge clk_axi);
-      if (++waited > HANDSHAKE_LIMIT) fail($sformatf("AXI write and read of 0x%03h did not complete", address));
+      if (++waited > HANDSHAKE_LIMIT) fail($sformatf("AXI write of 0x%03h and read of 0x%03h did not complete", address, read_address));
       if (write_taken && axi_bvalid && axi_bready) write_done = 1;
       if (read_taken && axi_rvalid && axi_rready) begin
         read_done = 1;
@@ -266,6 +272,7 @@ module dprx_tb_axi (
       end
       if (axi_bvalid) begin
         if (!write_waiting) fail("axi_bvalid without an accepted write");
+        if (is_core_register(write_address) && !rst_core_n) fail("write of a core-domain register answered during rst_core_n");
         if (axi_bresp !== 2'b00) fail($sformatf("axi_bresp 0x%0h is not OKAY", axi_bresp));
         if (axi_bready) write_waiting <= 0;
       end
@@ -283,6 +290,7 @@ module dprx_tb_axi (
       end
       if (axi_rvalid) begin
         if (!read_waiting) fail("axi_rvalid without an accepted read");
+        if (is_core_register(read_address) && !rst_core_n) fail("read of a core-domain register answered during rst_core_n");
         if (axi_rresp !== 2'b00) fail($sformatf("axi_rresp 0x%0h is not OKAY", axi_rresp));
         if ($isunknown(axi_rdata)) fail("axi_rdata unknown with axi_rvalid");
         if (axi_rready) read_waiting <= 0;

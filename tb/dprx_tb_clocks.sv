@@ -9,8 +9,10 @@ module dprx_tb_clocks (
   timeunit 1ns;
   timeprecision 1ps;
 
+  // The pixel period starts at the cases' 1666 ps, since a bench may read its case only
+  // once the design is out of reset.
   real core_period_ns = 0.8888;
-  real pix_period_ns = 1.6666;
+  real pix_period_ns = 1.666;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 0.8888;

@@ -164,6 +164,12 @@ package dprx_tb_pkg;
     endfunction
   endclass
 
+  // Cases for two pipes sit in the case root itself, those for P pipes in its folder pP
+  function automatic string pipe_case_root(string root, int pipes);
+    if (pipes == 2) return root;
+    return $sformatf("%s/p%0d", root, pipes);
+  endfunction
+
   // Core-domain registers may hold an access while the core is in reset
   function automatic bit is_core_register(logic [11:0] address);
     logic [11:0] word;
