@@ -39,7 +39,8 @@ ci-checks: ## scan flush of the placed netlist, with the check seen to fail on a
 
 # The four-pipe level: function checks, and its flow only to the floorplan stage, so that CI
 # keeps near 20 minutes. Its constraints are held to the limits on the synthesised netlist.
-ci-p4-function: ## dprx_p4: testbench, latency run and the sign-off's function checks
+ci-p4-function: ## dprx_p4: lint, testbench, latency run and the sign-off's function checks
+	$(MAKE) lint LEVEL=dprx_p4
 	$(MAKE) test LEVEL=dprx_p4
 	$(MAKE) latency LEVEL=dprx_p4
 	signoff run signoff/dprx_p4.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/dprx_p4/signoff/ci

@@ -1,17 +1,17 @@
 # RTL lint and the register unit testbench
 
-RTL_BUILD := $(BUILD)/top
-RTL_SOURCES = $(shell grep -v '^\s*$$' rtl/files.f)
+RTL_BUILD := $(LEVEL_BUILD)/top
+RTL_SOURCES = $(shell grep -v '^\s*$$' rtl/files.f) $(filter-out rtl/dprx.sv,rtl/$(LEVEL).sv)
 MACRO_MODELS := $(wildcard tb/macros/*.sv)
 KIT_SEQ_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 .PHONY: lint regs-unit
 
 # The kit's cell model only stands in for the clock-gate cell, so its own warnings are switched off.
-lint: ## verilator -Wall on the whole RTL with the macro models
+lint: ## verilator -Wall on the whole RTL of a level (LEVEL=) with the macro models
 	@mkdir -p $(RTL_BUILD)/lint
 	@printf '`verilator_config\nlint_off -file "%s"\n' "$(KIT_SEQ_MODEL)" > $(RTL_BUILD)/lint/kit_cells.vlt
-	verilator --lint-only -Wall --timescale 1ns/1ps -Wno-SPECIFYIGN --top-module dprx \
+	verilator --lint-only -Wall --timescale 1ns/1ps -Wno-SPECIFYIGN --top-module $(LEVEL) \
 		$(RTL_BUILD)/lint/kit_cells.vlt $(RTL_SOURCES) $(MACRO_MODELS) -v $(KIT_SEQ_MODEL)
 
 REGS_UNIT_SOURCES := rtl/dprx_pkg.sv rtl/dprx_reset_sync.sv rtl/dprx_core_status.sv rtl/dprx_regs.sv \
