@@ -23,7 +23,7 @@ signoff-level: ## one level (LEVEL=) to GDS, then its sign-off run and own check
 	  $(MAKE) signoff-own && exit $$status
 
 signoff-own: ## the own checks of a level (LEVEL=) on its final layout and netlist, each also seen to fail
-	$(MAKE) check-floorplan check-floorplan-bad
+	$(MAKE) check-floorplan check-floorplan-bad check-floorplan-pixels-bad
 	$(MAKE) vt-share vt-share-bad
 	$(MAKE) clock-check
 	$(MAKE) fourstate fourstate-bad

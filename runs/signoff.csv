@@ -13,3 +13,17 @@ dprx,setup_slack_ns,0.038882
 dprx,synth_cells,66632
 dprx,timed_endpoints,35273
 dprx,wire_length_um,378855
+dprx_p4,bench_payload_bits_per_cycle,121.91
+dprx_p4,cell_area_um2,11478.9
+dprx_p4,core_area_um2,33756.5
+dprx_p4,die_area_um2,37102.7
+dprx_p4,excepted_endpoints,402
+dprx_p4,exceptions,11
+dprx_p4,hold_slack_ns,0.001575
+dprx_p4,max_delays_ns,0.8888
+dprx_p4,period_ns,0.8888
+dprx_p4,power_mw,175.544
+dprx_p4,setup_slack_ns,0.026952
+dprx_p4,synth_cells,85188
+dprx_p4,timed_endpoints,46733
+dprx_p4,wire_length_um,482272

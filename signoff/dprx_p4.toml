@@ -68,3 +68,32 @@ reason = "every AXI response is OKAY"
 what = "unread_input"
 names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]", "axi_wdata[15]", "axi_wdata[31]"]
 reason = "address bits 1:0 are ignored, and no register has a field at data bit 15 or 31"
+
+# Hand-off views: the copies committed in views/ against the ones that make views writes
+[[rebuilt]]
+committed = "views/dprx_p4.lef"
+built = "build/dprx_p4/backend/views/dprx_p4.lef"
+
+[[rebuilt]]
+committed = "views/dprx_p4_slow.lib"
+built = "build/dprx_p4/backend/views/dprx_p4_slow.lib"
+
+[[rebuilt]]
+committed = "views/dprx_p4_typ.lib"
+built = "build/dprx_p4/backend/views/dprx_p4_typ.lib"
+
+[[rebuilt]]
+committed = "views/dprx_p4_fast.lib"
+built = "build/dprx_p4/backend/views/dprx_p4_fast.lib"
+
+[[rebuilt]]
+committed = "views/dprx_p4_func.sdc"
+built = "build/dprx_p4/backend/views/dprx_p4_func.sdc"
+
+[[rebuilt]]
+committed = "views/dprx_p4_shift.sdc"
+built = "build/dprx_p4/backend/views/dprx_p4_shift.sdc"
+
+[[rebuilt]]
+committed = "views/dprx_p4_pins.csv"
+built = "build/dprx_p4/backend/views/dprx_p4_pins.csv"
