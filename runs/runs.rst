@@ -141,3 +141,15 @@ decided something has a record beside this table.
      - 86,005
      - 11,140 + 5,716 macros
      - ``r09_p4_placement.rst``
+   * - r10
+     - cea1706 (RTL 053be6a)
+     - 4 (``dprx_p4``)
+     - GDS and the complete sign-off run, SIGNOFF PASS
+     - +27.0 (sign-off, func SS)
+     - 0
+     - +3.1 (func FF), +1.6 (shift FF)
+     - 0
+     - 0 router markers; sign-off drc passes
+     - 85,007
+     - 11,479 + 5,716 macros
+     - ``r10_p4_closure.rst``
