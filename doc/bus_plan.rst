@@ -124,3 +124,84 @@ deskew write, read at minimum fill, output       3
 FEC station, frame fill, solve, read, correct    38
 framer, station, pipe landing and FIFO write     4 (5 for residue bytes)
 ===============================================  ======
+
+Four pipes
+----------
+
+``dprx_p4`` keeps the stations and cycles of every bus, and two of them change shape.
+The framer-to-pipes bus now reaches four repackers along a FIFO row of 132 um north of
+the middle, and the pixel bus is 588 bits wide, each pipe's 147 bits running straight
+north from its unpacker to its own pins above its own FIFO pair. Every figure below is
+from the final database of run r10 (flow of commit ``cea1706``) with its extracted
+parasitics, measured by ``make bus-slack LEVEL=dprx_p4`` as for ``dprx``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bus
+     - width
+     - route
+     - layers (um)
+     - stations
+     - cycles in the 56
+     - setup
+     - hold, SS / FF
+   * - lane words, pins to input register
+     - 4 x 34
+     - north-west pins down to the front ends' input registers
+     - M2 38, M3 116, M4 72, M5 118
+     - input register
+     - counted in the front end (6)
+     - +324.4
+     - +33.9 / +5.3
+   * - lane words, front ends to deskew
+     - 4 x 34
+     - front ends (north-west) south to the deskew row
+     - M2 83, M3 135, M4 24, M5 14, M6 164
+     - front-end output register
+     - counted in the front end (6)
+     - +169.0
+     - +28.6 / +6.2
+   * - deskew to FEC
+     - 4 x 34
+     - along the south edge, from the deskew row to the FEC logic
+     - M2 25, M3 55, M4 30, M5 7, M6 49
+     - deskew output register (one)
+     - 1
+     - +469.1
+     - +29.7 / +7.6
+   * - FEC and framer to pipes
+     - 128 + slot tag, to four repackers
+     - from the framer in the band south of the FIFO row north into each repacker
+     - M2 70, M3 90, M4 6
+     - framer station register (one)
+     - 1
+     - +332.2
+     - +12.9 / +6.1
+   * - pixel outputs
+     - 4 x (144 + 3)
+     - from each pipe's unpacker north to its own pins, never over another pipe
+     - M2 119, M3 205, M4 550, M5 95, M6 1, M7 24
+     - output register next to the pins
+     - none (after the FIFO)
+     - +547.0 (830 ps output budget)
+     - +88.8 / +38.9
+   * - AXI configuration fan-out
+     - about 260
+     - register unit (north-west, under the control pins) to every unit, pipe 3 the
+       furthest
+     - M2 235, M3 352, M4 688, M5 79, M6 113, M7 3
+     - registered at the source
+     - none (configuration)
+     - +424.2 (into the pixel side, bounded to one core period)
+     - +69.3 / +7.6
+
+The framer-to-pipes bus had +406.6 ps at placement (run r09) and keeps +332.2 ps
+routed, so its single station holds at four pipes. Its nets stay on M2 to M4 because
+the framer sits right under the repackers, within about 30 um. The pixel bus is the
+widest and the least critical: its longest nets run up to about 50 um from the unpackers to
+the pins, mostly on M4 and M5. The configuration fan-out crosses the die from the
+register unit to pipe 3 (about 170 um), and its worst path ends in pipe 2's pixel-side
+configuration registers, which the constraints bound to one core period and which hold
+their value while the pipe is disabled. The layer rule of ``dprx`` applies unchanged:
+no bus needs the upper layers, and the stock assignment stays.
