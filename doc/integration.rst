@@ -478,3 +478,171 @@ conditions:
 * The reset ports' bound (``set_max_delay -ignore_clock_latency``) turns into setup arcs
   against the clocks, which count the insertion as if it helped. The flat bound has at
   least 760 ps of slack at SS, more than twice the insertion.
+
+Four-pipe derivative (dprx_p4)
+------------------------------
+
+``dprx_p4`` is handed over as a hard block of its own, 243.648 x 152.28 um, beside
+``dprx``. Its module name differs, so both can sit in one SoC netlist. Everything above
+holds for it, with the figures of this section, which are from run r10's final database
+(``runs/r10_p4_closure.rst``), signed off with ``SIGNOFF PASS`` by ``signoff run
+signoff/dprx_p4.toml``. That database was not yet rebuilt from a clean clone, so these
+are not release figures.
+
+Estimates
+~~~~~~~~~
+
+The 18 SRAMs are the same three kit macros with typical-only views, so the same caveats
+apply, and every figure below that involves them is an estimate. The SRAM paths at the
+final database (``scripts/sram_slack.tcl`` with its SPEF, functional mode, ps):
+
+.. list-table:: SRAM paths of dprx_p4, run r10, *est.*
+   :header-rows: 1
+
+   * - macros
+     - pins
+     - setup at SS
+     - hold at FF
+   * - 8 x fakeram7_256x34 (deskew)
+     - address, enables, write data
+     - +249.1
+     - +4.9
+   * - 8 x fakeram7_256x34 (deskew)
+     - read data
+     - +110.4
+     - +219.5
+   * - 2 x fakeregfile_64x64 (FEC)
+     - write address, data, enable
+     - +519.5
+     - +6.1
+   * - 2 x fakeregfile_64x64 (FEC)
+     - read address, enable
+     - +470.8
+     - +14.2
+   * - 2 x fakeregfile_64x64 (FEC)
+     - read data
+     - +497.6
+     - +187.5
+   * - 8 x fakeregfile_128x64 (stream FIFOs)
+     - write address, data, enable
+     - +550.7
+     - +5.6
+   * - 8 x fakeregfile_128x64 (stream FIFOs)
+     - read address, enable
+     - +782.4
+     - +8.1
+   * - 8 x fakeregfile_128x64 (stream FIFOs)
+     - read data
+     - +1,259.8
+     - +188.6
+
+The tightest hold is again the deskew write data at FF (+4.9 ps), which a hold
+requirement more than 4.9 ps above the view's flat 50 ps would break.
+
+Clocks
+~~~~~~
+
+The clocks, the 20 ps allowance between ``clk_core`` and ``clk_axi`` and the SoC's duties
+are those of ``dprx``. The Liberty models give these clock pins (rise figures, ps, fF):
+
+.. list-table:: Clock pins in the Liberty models of dprx_p4, run r10
+   :header-rows: 1
+
+   * - clock
+     - registers
+     - pin load, SS / FF
+     - insertion at SS
+     - insertion at FF
+   * - clk_core
+     - 7,698
+     - 3.1 / 3.6
+     - 235.0 to 301.0
+     - 147.4 to 198.4
+   * - clk_axi
+     - 565
+     - 3.2 / 3.6
+     - 253.0 to 279.5
+     - 155.2 to 175.3
+   * - clk_pix
+     - 2,530
+     - 3.1 / 3.5
+     - 201.0 to 255.7
+     - 124.4 to 164.9
+
+The larger die makes the trees 20 to 35 ps longer at SS than in ``dprx``. Inside the
+block ``clk_axi`` reaches its registers 3.5 ps after ``clk_core`` at SS and 5.2 ps
+before it at FF (``make clock-check LEVEL=dprx_p4``), and the clock pins sit together on
+M5 at x = 56.652 (``clk_core``), 57.036 (``clk_axi``) and 57.420 um (``clk_pix``).
+
+Power and drop
+~~~~~~~~~~~~~~
+
+On the workload, with all four streams running, the block draws 175.5 mW at TT (*est.*).
+The supply pins are 22 vertical M9 straps per net, 1.6 um wide at a 10.8 um pitch, from
+y = 4.311 to 147.969 um, VDD at x = 10.32 + 10.8 k and VSS at 7.52 + 10.8 k for k = 0
+to 21. The static drop, with ideal supplies on all 44 straps:
+
+====  =======================  ===================================  =======================
+rail  drop in the block        worst point                          left to the level above
+====  =======================  ===================================  =======================
+VDD   1.28% (8.96 mV) *est.*   FEC buffer, high half (156.0, 18.2)  1.72% (12.0 mV)
+VSS   1.09% (7.63 mV) *est.*   FEC buffer, low half (180.6, 18.2)   1.91% (13.4 mV)
+====  =======================  ===================================  =======================
+
+Scan
+~~~~
+
+The eight chains keep the ports and domains of ``dprx`` and are longer (``make
+scan-flush LEVEL=dprx_p4`` on the final netlist):
+
+=======  ========  ===============  ===========================
+chains   clock     flops per chain  scan_out against scan_in
+=======  ========  ===============  ===========================
+0 to 3   clk_core  1,539            inverted
+4        clk_core  1,540            same
+5        clk_axi   563              inverted
+6, 7     clk_pix   1,264            same
+=======  ========  ===============  ===========================
+
+Shift mode meets hold and removal at every corner. The least margins are at FF: +1.6 ps
+of hold into a FIFO read pointer synchroniser and +5.9 ps of removal at the core reset
+synchroniser. The ``func`` hold margin is +3.1 ps at FF, at a lane input. As for
+``dprx``, these were measured on the block alone, so the SoC should time ``dprx_p4``
+flat at FF in both modes, and a hold miss found that way is closed by a hold ECO on the
+block.
+
+Pins and routing over the block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+All 855 signal pins are on the north edge, in the order of ``interface.rst`` (Four
+pipes). Each pipe's 147 pixel pins stand over its own FIFO pair, alternating M5 and M7
+at 0.224 um, and the lane, control and AXI pins share the west half at 0.383 um on M5
+(``views/dprx_p4_pins.csv``). The abstract obstructs M1 to M9 over the block but for
+strips at its edges (x from 2.712 to 240.936 um, y from 1.669 um to the north edge), so
+the SoC routes nothing over it.
+
+The Liberty models of ``dprx_p4`` are written the same way as those of ``dprx`` and have
+the same limits: one clock-to-output arc per output, so hold at the outputs reads
+optimistic, and reset arcs that count the clock insertion. Their optimism was not
+measured for this level, so the SoC should time the outputs' hold flat with the netlist
+and SPEF, as above.
+
+Files
+~~~~~
+
+========================  ============================================================
+file                      content
+========================  ============================================================
+``dprx_p4.lef``           abstract: outline, pins and obstructions
+``dprx_p4_slow.lib``      timing model at SS
+``dprx_p4_typ.lib``       timing model at TT, for integration at nominal conditions;
+                          not signed off
+``dprx_p4_fast.lib``      timing model at FF, for hold
+``dprx_p4_func.sdc``      functional constraints, as read on the final database
+``dprx_p4_shift.sdc``     scan shift constraints
+``dprx_p4_pins.csv``      every block pin with its layer and centre
+========================  ============================================================
+
+They are written by ``make views LEVEL=dprx_p4`` and copied into ``views/`` by ``make
+handoff LEVEL=dprx_p4``, which checks the pin list against the port table at P = 4. The
+GDS, the netlist (24 MB) and the SPEF (154 MB) stay in ``build/dprx_p4/backend/``.
