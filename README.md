@@ -5,7 +5,10 @@ monitor SoC. It takes four lanes of 33-bit PHY words on the core clock, locks to
 132-bit blocks, descrambles and deskews them, corrects them with the RS(198,194) FEC,
 splits the MTP time slots into streams and hands each stream to the scaler as four
 pixels per pixel clock. It is one flat block (`dprx`) on ASAP7 at 1.125 GHz, with two
-stream pipes (`NUM_PIPES` = 2), 14 SRAM macros and every pin on the north edge.
+stream pipes (`NUM_PIPES` = 2), 14 SRAM macros and every pin on the north edge. The same
+RTL at four pipes is a second block, `dprx_p4` (four concurrent streams, four pixel
+ports, 18 SRAM macros, 243.648 x 152.28 um), built, closed and signed off as a level of
+its own.
 
 ![dprx routed](doc/images/dprx_routed.png)
 
@@ -15,7 +18,7 @@ deskew SRAMs along the south-west edge, the FEC decoder and its register files a
 south, the framer and registers in the middle, and the stream pipes with their FIFO
 register files in the east. The SRAMs have no GDS of their own and show as gaps.*
 
-## Targets
+## Targets of dprx
 
 Every figure is from the release run of 1.0 (commit `c59b275`, `runs/release_1.0.rst`)
 unless the run column says otherwise. That run rebuilt run r08 (RTL `053be6a`, flow of
@@ -44,6 +47,32 @@ SRAMs' typical-only views is an estimate (marked *est.*).
 | long buses | fixed latency within the 56 cycles | every bus met, worst setup +177.7, layers and slacks in `doc/bus_plan.rst` (`make bus-slack` on r08's database) | r08 |
 | size | planned: the synthesised size of the frozen RTL at two pipes (first planned as about 50,000 cells) | 66,646 cells after synthesis with 14 SRAMs, by unit in `doc/plan.rst`; 65,943 in the final netlist | r06, `make unit-size`, 1.0 |
 
+## Targets of dprx_p4
+
+Every figure is from run r10 (RTL `053be6a` at four pipes, flow of commit `cea1706`,
+`runs/r10_p4_closure.rst`), whose sign-off ran on commit `86cadfb`, unless the run column
+says otherwise. Release 1.1 has not rebuilt it from a clean clone yet (see Status).
+Units and corners as above.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| sign-off | `signoff run signoff/dprx_p4.toml` ends SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, `rebuilt` on all seven committed views, pending list empty, recorded in `runs/signoff.csv` | r10 |
+| core clock | 1.125 GHz, setup uncertainty 25 ps | +27.0 worst `func` setup (AXI input to `axi_rdata`, sign-off); core group +49.2 in the flow report | r10 |
+| AXI and pixel clocks | as `dprx` | +23.8 and +472.4 (flow report) | r10 |
+| hold | 8 ps, slow and fast corners | `func` +3.1 at FF; `shift` +1.6 at FF, removal +5.9 at FF (sign-off) | r10 |
+| clock balance | `clk_axi` mean within 25 ps of `clk_core`'s | 3.5 behind at SS, 5.2 ahead at FF (`make clock-check LEVEL=dprx_p4`) | r10 |
+| port budgets | as `dprx` | sign-off `sdc`, `constrained` and `clocks` pass | r10 |
+| outline | 1.6:1, north edge long, 48% at the floorplan; die at most 37,103 um2 | 243.648 x 152.28 um (37,103 um2), 48.3% at the floorplan | r09, r10 |
+| floorplan | one row of four FIFO pairs north of the middle, each pipe's pixel pins over its own pair | `make check-floorplan LEVEL=dprx_p4` passes (588 pixel pins over 4 pairs) and fails with two pipes' pins exchanged; band south of the row at 40.5% | r09, r10 |
+| layers | signals M1 to M7, power M8 and M9 | signal wire on M2 to M7 only, 0 opens, 0 shorts, 0 router markers | r10 |
+| static IR drop | 3% per rail | VDD 1.28% (8.96 mV), VSS 1.09% (7.63 mV), *est.* | r10 |
+| power | reported | 175.5 mW at TT on the four-stream workload run, *est.* | r10 |
+| SLVT share | at most 28% of cells | 0.34% | r10 |
+| latency | at most 56 core cycles | 51 on the RTL, the synthesised and the final netlist | r10, `make latency LEVEL=dprx_p4` |
+| throughput | at least 115 payload bits per core cycle | 121.91, four streams on all 63 slots | bench |
+| long buses | fixed latency within the 56 cycles | framer to pipes +332.2, pixel bus +547.0, every bus met (`doc/bus_plan.rst`) | r10 |
+| size | planned: 85,206 cells after synthesis (18 SRAMs), by unit in `doc/plan.rst` | 85,007 in the final netlist, 76,702 as the size check counts them | r10 |
+
 ## Status
 
 **Release 1.0 is commit `c59b275`, signed off.** A clean clone of that commit with an
@@ -63,14 +92,25 @@ enable left free, so the gated pixel registers are timed as the sign-off times t
 `clk_core` and `clk_pix` have a port buffer; the ECO route no longer reroutes the whole
 die when it stops on a pin without access.
 
+**`dprx_p4` is signed off on run r10, and release 1.1 is not cut.** The derivative was
+synthesised, placed (r09) and taken to GDS (r10) by the same flow with `LEVEL=dprx_p4`,
+and `signoff run signoff/dprx_p4.toml --record` on r10's final database ended SIGNOFF
+PASS, with every own check passing on it and failing on its bad input; `signoff/pending`
+is empty for both levels. Release 1.1 still needs its release run: `make signoff` from a
+clean clone for `dprx_p4` (about 3 h 50 min) and for `dprx` (whose build files now take
+the level as a parameter, so it is rebuilt and its views must come out equal), then
+`signoff run ... --release` for both. The two levels' detailed routes take 24 and 30 GB,
+so they cannot overlap.
+
 Open, with nothing failing:
 
-- Hold margins at FF are thin: `shift` hold +1.8 ps and removal +2.5 ps, `func` hold
-  +3.2 ps, measured on the block alone. The SoC should time the block flat at FF in both
+- Hold margins at FF are thin: in `dprx` `shift` hold +1.8 ps and removal +2.5 ps, `func`
+  hold +3.2 ps; in `dprx_p4` `shift` hold +1.6 ps and `func` hold +3.1 ps. Both were
+  measured on the block alone. The SoC should time the block flat at FF in both
   modes (`doc/integration.rst`, Scan).
 - The SRAM figures rest on the kit's typical-only views (`doc/integration.rst`, Estimates).
-- The `rtl` check proves all but 17 of 26,274 compare points of the FEC decoder; those
-  rest on 20,000 random cycles.
+- The `rtl` check proves all but 17 of 26,274 compare points of the FEC decoder (19 of
+  34,796 in `dprx_p4`); those rest on 20,000 random cycles.
 - The sign-off's DRC draws 62 of the die's 308 windows. Seventeen further draws
   (`signoff run signoff/dprx.toml --only drc --seed 2` to `18`) on r08's layout, whose
   GDS equals the release's apart from time stamps, passed too; the 18 draws together
@@ -81,12 +121,19 @@ Open, with nothing failing:
 
 ## Building and testing
 
+Every target takes `LEVEL=dprx` (the default) or `LEVEL=dprx_p4`. `dprx` builds in
+`build/`, as it did for release 1.0, and `dprx_p4` in `build/dprx_p4/`.
+
 The test command is `make ci` (what `.ci/run` calls). It runs the model's tests, lint,
 the unit benches, the pin list check, the top-level testbench and latency run, the
 sign-off's function checks (`signoff run signoff/dprx.toml --only
 lock,design,bench,coverage,mutants`), the flow through detailed placement with its own
-checks, and `signoff run --early` on the placed database. From a clean clone it took
-1,478 s on 15 cores at commit `c59b275`, while the release run shared the machine.
+checks, and `signoff run --early` on the placed database. For `dprx_p4` it runs lint,
+the testbench and latency run, the sign-off's function checks, synthesis, the floorplan
+stage with `make check-floorplan-planned` and `check-floorplan-pixels-bad`, and
+`signoff run --early` on the synthesised netlist, beside the `dprx` jobs. From a clean
+clone with an empty HOME it took 1,366 s on 15 cores at commit `cf64348`, while a
+detailed route of `dprx_p4` shared the machine (1,478 s for `dprx` alone at `c59b275`).
 
 | target | what it does |
 |---|---|
@@ -98,9 +145,9 @@ checks, and `signoff run --early` on the placed database. From a clean clone it 
 | `make cts grt route eco clean-route finish` | clock tree, global and detailed route, ECO, reroute of leftover markers, fill and GDS |
 | `make views` | hand-off views of the final database: LEF, Liberty per corner, netlist, SPEF, SDC per mode, pin list |
 | `make handoff` | the views that integration reads, copied into `views/` with the pin list checked |
-| `make signoff-own` | the own checks on the final netlist and layout (scan flush, four-state reset, latency, SLVT share, floorplan, clock balance), each also shown failing on a bad input |
+| `make signoff-own` | the own checks on the final netlist and layout (scan flush, four-state reset, latency, SLVT share, floorplan with each pipe's pixel pins over its pair, clock balance), each also shown failing on a bad input |
 | `make bus-slack BUS_DB=... BUS_SPEF=...` | worst setup and hold slack and routed layers of each long bus |
-| `make signoff` | everything from a clean checkout to GDS, the views, the full sign-off run and the own checks (2 h 50 min in the release run of 1.0, over an hour of it in the detailed route and 35 minutes in the ECO route; the largest process takes 25 GB) |
+| `make signoff` | every level, one after the other, from a clean checkout to GDS, the views, the full sign-off run and the own checks (`SIGNOFF_LEVELS=dprx_p4` picks one). `dprx` took 2 h 50 min in the release run of 1.0 (detailed route 69 minutes, 24 GB); `dprx_p4` took about 3 h 50 min in r10 (detailed route 95 minutes, 30 GB) |
 
 `build/` holds every output and is not committed. `scripts/gds_picture.py` (KLayout),
 `scripts/drop_map.py` (from the sign-off's `ir/VDD.voltage.csv`) and
@@ -128,6 +175,7 @@ Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, GNU make and
 | `constraints/` | SDC per mode (`func`, `shift`) |
 | `flow/` | ORFS synthesis settings and our own OpenROAD stages, floorplan to GDS |
 | `scripts/` | flow checks, reports and own sign-off scripts |
-| `views/` | generated hand-off views of the signed-off database (LEF, Liberty, SDC, pin list) |
-| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `views/` | generated hand-off views of each level's signed-off database (LEF, Liberty, SDC, pin list) |
+| `signoff/` | sign-off configuration and locked limits of each level, and the pending list |
+| `designs/` | the design description of `dprx_p4` (that of `dprx` is `design.json`) |
 | `runs/` | table of runs and a record of each run that decided something |
