@@ -20,6 +20,7 @@ ci-units: ## model tests, lint, the unit testbenches, the four-state reset run a
 	$(MAKE) fourstate
 	$(MAKE) fourstate-bad
 	$(MAKE) check-pin-list
+	$(MAKE) check-pin-list LEVEL=dprx_p4
 	$(MAKE) check-pin-list-bad
 
 ci-function: ## the testbench, the latency run and the sign-off's function checks
