@@ -153,3 +153,15 @@ decided something has a record beside this table.
      - 85,007
      - 11,479 + 5,716 macros
      - ``r10_p4_closure.rst``
+   * - r11
+     - 81f2097 against 19abf10 (RTL 053be6a)
+     - 2
+     - global route, built twice from clean clones and compared
+     - equal to release 1.0's flow
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - ``r11_dprx_level_check.rst``

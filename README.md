@@ -99,7 +99,9 @@ PASS, with every own check passing on it and failing on its bad input; `signoff/
 is empty for both levels. Release 1.1 still needs its release run: `make signoff` from a
 clean clone for `dprx_p4` (about 3 h 50 min) and for `dprx` (whose build files now take
 the level as a parameter, so it is rebuilt and its views must come out equal), then
-`signoff run ... --release` for both. The two levels' detailed routes take 24 and 30 GB,
+`signoff run ... --release` for both. Run r11 built `dprx` from clean clones with the
+old and the new flow through global route, and every database and report came out
+equal. `signoff run signoff/dprx_p4.toml --release` on r10's database passed (30 checks). The two levels' detailed routes take 24 and 30 GB,
 so they cannot overlap.
 
 Open, with nothing failing:
