@@ -164,6 +164,10 @@ check                                   result
 ``make clock-check``                    ``clk_axi`` 3.5 ps behind (SS), 5.2 ps ahead (FF)
 ======================================  ==============================================
 
-Each ``-bad`` target failed as it must. What was not checked: DRC judged 80 of 400
-windows, the ``rtl`` check left 19 of 34,796 compare points of the FEC solver to random
-cycles, and the SRAM figures are estimates.
+Each ``-bad`` target failed as it must. ``signoff run signoff/dprx_p4.toml --release``
+on the same database passed too (30 checks).
+
+What was not checked: the sign-off's DRC judged 80 of the die's 400 windows, and two
+more draws (``--only drc --seed 2`` and ``3``) passed, so 181 windows have been judged
+(``scripts/drc_windows.py``) and 219 have not. The ``rtl`` check left 19 of 34,796
+compare points of the FEC solver to random cycles, and the SRAM figures are estimates.

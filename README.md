@@ -117,7 +117,8 @@ Open, with nothing failing:
   (`signoff run signoff/dprx.toml --only drc --seed 2` to `18`) on r08's layout, whose
   GDS equals the release's apart from time stamps, passed too; the 18 draws together
   cover 232 windows (`scripts/drc_windows.py`), and 76 have not been judged; the last
-  five draws added only six new windows.
+  five draws added only six new windows. On `dprx_p4` (r10) three draws cover 181 of
+  its 400 windows, all passed, and 219 have not been judged.
 - The Liberty models give hold at the outputs optimistically (one clock-to-output arc per
   output); `doc/integration.rst` gives the margin the SoC must keep or time flat.
 
