@@ -659,7 +659,7 @@ station, framer to pipes                       1          1
 repacker and FIFO write                        3          3
 total                                          53         53
 spare                                          3          3
-measured (``make latency``)                    51         see ``verification.rst``
+measured (``make latency``)                    51         51
 =============================================  =========  ========================
 
 A pipe adds no step. The framer decodes the byte budgets of all four streams in its one
@@ -670,8 +670,10 @@ four repackers instead of two, spread along a FIFO row of about 132 um instead o
 and each pipe has its own slot-valid and has-slots bit besides. This bus must still
 close in its one cycle with buffering alone, because a second station would take one of
 the three spare cycles. At placement it had +406.6 ps of setup slack at the slow corner
-(run r09, ``runs/r09_p4_placement.rst``).
+(run r09, ``runs/r09_p4_placement.rst``), and +332.2 ps on the final database of run
+r10.
 
 The two-pipe figure is the latency bench's on the RTL and ``make latency-netlist``'s on
-the synthesised, placed and final netlists of run r08. ``make latency LEVEL=dprx_p4``
-runs the same bench on ``dprx_p4``.
+the synthesised, placed and final netlists of run r08. The four-pipe figure is ``make
+latency LEVEL=dprx_p4`` on the RTL and ``make latency-netlist LEVEL=dprx_p4`` on the
+synthesised netlist and the final netlist of run r10.
