@@ -312,7 +312,7 @@ The placer was given nothing but the macros and pins, and run r09 put the logic 
 as planned: the band south of the row at 40.5% density, each repacker below its own
 pair and each unpacker between its pair and its pins. The register unit came to rest a
 little further west than planned, under the north edge from x 26 to 90 um (median
-x 63 um), at the west end of the AXI pins and over lanes 1 and 2. Its fan-out still
+x 63 um), at the west end of the AXI pins and above deskew lanes 0 to 2. Its fan-out still
 has +424.2 ps routed (run r10), so no region was added to pull it east.
 
 Pins
