@@ -101,8 +101,8 @@ clean clone for `dprx_p4` (about 3 h 50 min) and for `dprx` (whose build files n
 the level as a parameter, so it is rebuilt and its views must come out equal), then
 `signoff run ... --release` for both. Run r11 built `dprx` from clean clones with the
 old and the new flow through global route, and every database and report came out
-equal. `signoff run signoff/dprx_p4.toml --release` on r10's database passed (30 checks). The two levels' detailed routes take 24 and 30 GB,
-so they cannot overlap.
+equal. `signoff run signoff/dprx_p4.toml --release` on r10's database passed (30
+checks). The two levels' detailed routes take 24 and 30 GB, so they cannot overlap.
 
 Open, with nothing failing:
 
