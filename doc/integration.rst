@@ -623,9 +623,30 @@ the SoC routes nothing over it.
 
 The Liberty models of ``dprx_p4`` are written the same way as those of ``dprx`` and have
 the same limits: one clock-to-output arc per output, so hold at the outputs reads
-optimistic, and reset arcs that count the clock insertion. Their optimism was not
-measured for this level, so the SoC should time the outputs' hold flat with the netlist
-and SPEF, as above.
+optimistic, and reset arcs that count the clock insertion. For each output,
+``scripts/output_hold_optimism.tcl`` takes the latest less the earliest arrival in flat
+timing of r10's final database, without derates and over both edges, which bounds how
+far the one arc can overstate the earliest output change (ps):
+
+.. list-table:: Hold optimism of the output arcs of dprx_p4, run r10 (ps)
+   :header-rows: 1
+
+   * - outputs
+     - at SS
+     - at FF
+   * - ``pix_data``, ``pix_valid``, ``pix_sof``, ``pix_eol``
+     - 25.5 to 37.0
+     - 12.1 to 15.6
+   * - ``axi_rdata``, ``irq``
+     - 20.8 to 32.0
+     - 9.7 to 11.5
+   * - ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid``, ``axi_rvalid``
+     - 92.3 to 118.6
+     - 39.5 to 52.3
+
+So the SoC should time hold on these outputs flat with the netlist, SPEF and
+``dprx_p4_func.sdc``, or keep at least the last value of each row as hold margin at its
+receiving flops.
 
 Files
 ~~~~~
