@@ -157,7 +157,9 @@ machine; 1,478 s for `dprx` alone at `c59b275`, beside the release run of 1.0).
 `scripts/drop_map.py` (from the sign-off's `ir/VDD.voltage.csv`) and
 `scripts/run_summary.py` (stage times, hold buffers and router markers from the logs)
 make the pictures and tables of the run records; `scripts/drc_windows.py` counts the
-distinct DRC windows of several `signoff run --only drc --seed N` runs.
+distinct DRC windows of several `signoff run --only drc --seed N` runs, and
+`scripts/gds_compare.py` compares two GDS files record by record apart from their time
+stamps (it fails on a copy with one coordinate changed).
 
 ## Tools
 
