@@ -133,7 +133,9 @@ The framer-to-pipes bus now reaches four repackers along a FIFO row of 132 um no
 the middle, and the pixel bus is 588 bits wide, each pipe's 147 bits running straight
 north from its unpacker to its own pins above its own FIFO pair. Every figure below is
 from the final database of run r10 (flow of commit ``cea1706``) with its extracted
-parasitics, measured by ``make bus-slack LEVEL=dprx_p4`` as for ``dprx``.
+parasitics, measured by ``make bus-slack LEVEL=dprx_p4`` as for ``dprx``. The release run
+of 1.1 rebuilt that database and its parasitics byte for byte (``runs/release_1.1.rst``),
+so these are release 1.1's figures too.
 
 .. list-table::
    :header-rows: 1

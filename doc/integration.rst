@@ -8,8 +8,9 @@ pin order are in ``interface.rst``, and the floorplan is in ``floorplan.rst``.
 Every figure on this page names the run that made it. That is run r08, the final
 database (``runs/r08_closure.rst``), whose sign-off ended ``SIGNOFF PASS`` with nothing
 pending. The release run of 1.0 (``runs/release_1.0.rst``) rebuilt that database byte for
-byte from a clean clone, so the figures are release 1.0's too. A later final database
-will replace them.
+byte from a clean clone, so the figures are release 1.0's too, and the release run of 1.1
+(``runs/release_1.1.rst``) built ``dprx`` again with the same netlist, views, stage
+results and sign-off figures, so they are release 1.1's as well.
 
 The SRAMs are the kit's ``fakeram7_256x34`` and ``fakeregfile`` macros, which come with
 one typical view each. Figures that rest on those views are estimates and are marked
@@ -486,8 +487,8 @@ Four-pipe derivative (dprx_p4)
 ``dprx``. Its module name differs, so both can sit in one SoC netlist. Everything above
 holds for it, with the figures of this section, which are from run r10's final database
 (``runs/r10_p4_closure.rst``), signed off with ``SIGNOFF PASS`` by ``signoff run
-signoff/dprx_p4.toml``. That database was not yet rebuilt from a clean clone, so these
-are not release figures.
+signoff/dprx_p4.toml``. The release run of 1.1 (``runs/release_1.1.rst``) rebuilt that
+database byte for byte from a clean clone, so the figures are release 1.1's too.
 
 Estimates
 ~~~~~~~~~

@@ -165,3 +165,15 @@ decided something has a record beside this table.
      - n/a
      - n/a
      - ``r11_dprx_level_check.rst``
+   * - 1.1
+     - da1e25c (RTL 053be6a)
+     - 2 and 4
+     - release run: ``make signoff`` whole from two clean clones, one level each, SIGNOFF PASS, ``--release`` passes for both; ``dprx_p4`` databases equal r10's, ``dprx`` netlist and views equal release 1.0's
+     - +38.9 (``dprx``), +27.0 (``dprx_p4``), sign-off, func SS
+     - 0
+     - +3.2 / +1.8 (``dprx``), +3.1 / +1.6 (``dprx_p4``), func / shift FF
+     - 0
+     - 0 router markers; sign-off drc passes
+     - 65,943 and 85,007
+     - 13,775 with macros (``dprx``, as 1.0); 11,479 + 5,716 macros (``dprx_p4``)
+     - ``release_1.1.rst``

@@ -23,13 +23,15 @@ register files in the east. The SRAMs have no GDS of their own and show as gaps.
 Every figure is from the release run of 1.0 (commit `c59b275`, `runs/release_1.0.rst`)
 unless the run column says otherwise. That run rebuilt run r08 (RTL `053be6a`, flow of
 commit `b342c19`, `runs/r08_closure.rst`) from a clean clone: its databases, reports
-and views equal r08's byte for byte, so each figure is both runs'. Slacks are in ps at the
+and views equal r08's byte for byte, so each figure is both runs'. The release run of 1.1
+(`runs/release_1.1.rst`) built `dprx` again from a clean clone with the level-aware build
+files and got the same netlist, views and sign-off figures. Slacks are in ps at the
 slow corner (SS, 0.63 V, 100 C) with 5% OCV unless stated. A figure that rests on the
 SRAMs' typical-only views is an estimate (marked *est.*).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off | `signoff run signoff/dprx.toml` ends SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, `rebuilt` on all seven committed views, pending list empty, figures equal to `runs/signoff.csv`; `--release` passes | 1.0 |
+| sign-off | `signoff run signoff/dprx.toml` ends SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, `rebuilt` on all seven committed views, pending list empty, figures equal to `runs/signoff.csv`; `--release` passes | 1.0, 1.1 |
 | core clock | 1.125 GHz, setup uncertainty 25 ps | +38.9 worst `func` setup (AXI input to `axi_rdata`, sign-off); core group +49.3 in the flow report | 1.0, r08 |
 | AXI clock | 562.5 MHz, generated from `clk_core`, 50 ps | +34.4 (flow report); paths to and from `clk_core` met with the 20 ps port skew in their uncertainty (hold +6.6 and +9.7 at FF, measured on r08) | 1.0, r08 |
 | pixel clock | up to 600 MHz, asynchronous, 50 ps | +584.7 (flow report) | 1.0, r08 |
@@ -49,60 +51,61 @@ SRAMs' typical-only views is an estimate (marked *est.*).
 
 ## Targets of dprx_p4
 
-Every figure is from run r10 (RTL `053be6a` at four pipes, flow of commit `cea1706`,
-`runs/r10_p4_closure.rst`), whose sign-off ran on commit `86cadfb`, unless the run column
-says otherwise. Release 1.1 has not rebuilt it from a clean clone yet (see Status).
+Every figure is from the release run of 1.1 (commit `da1e25c`, `runs/release_1.1.rst`)
+unless the run column says otherwise. That run rebuilt run r10 (RTL `053be6a` at four
+pipes, flow of commit `cea1706`, `runs/r10_p4_closure.rst`) from a clean clone: its
+databases, reports and views equal r10's byte for byte, so each figure is both runs'.
 Units and corners as above.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off | `signoff run signoff/dprx_p4.toml` ends SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, `rebuilt` on all seven committed views, pending list empty, recorded in `runs/signoff.csv` | r10 |
-| core clock | 1.125 GHz, setup uncertainty 25 ps | +27.0 worst `func` setup (AXI input to `axi_rdata`, sign-off); core group +49.2 in the flow report | r10 |
-| AXI and pixel clocks | as `dprx` | +23.8 and +472.4 (flow report) | r10 |
-| hold | 8 ps, slow and fast corners | `func` +3.1 at FF; `shift` +1.6 at FF, removal +5.9 at FF (sign-off) | r10 |
-| clock balance | `clk_axi` mean within 25 ps of `clk_core`'s | 3.5 behind at SS, 5.2 ahead at FF (`make clock-check LEVEL=dprx_p4`) | r10 |
-| port budgets | as `dprx` | sign-off `sdc`, `constrained` and `clocks` pass | r10 |
-| outline | 1.6:1, north edge long, 48% at the floorplan; die at most 37,103 um2 | 243.648 x 152.28 um (37,103 um2), 48.3% at the floorplan | r09, r10 |
-| floorplan | one row of four FIFO pairs north of the middle, each pipe's pixel pins over its own pair | `make check-floorplan LEVEL=dprx_p4` passes (588 pixel pins over 4 pairs) and fails with two pipes' pins exchanged; band south of the row at 40.5% | r09, r10 |
-| layers | signals M1 to M7, power M8 and M9 | signal wire on M2 to M7 only, 0 opens, 0 shorts, 0 router markers | r10 |
-| static IR drop | 3% per rail | VDD 1.28% (8.96 mV), VSS 1.09% (7.63 mV), *est.* | r10 |
-| power | reported | 175.5 mW at TT on the four-stream workload run, *est.* | r10 |
-| SLVT share | at most 28% of cells | 0.34% | r10 |
-| latency | at most 56 core cycles | 51 on the RTL, the synthesised and the final netlist | r10, `make latency LEVEL=dprx_p4` |
+| sign-off | `signoff run signoff/dprx_p4.toml` ends SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, `rebuilt` on all seven committed views, pending list empty, figures equal to `runs/signoff.csv`; `--release` passes | 1.1 |
+| core clock | 1.125 GHz, setup uncertainty 25 ps | +27.0 worst `func` setup (AXI input to `axi_rdata`, sign-off); core group +49.2 in the flow report | 1.1, r10 |
+| AXI and pixel clocks | as `dprx` | +23.8 and +472.4 (flow report) | 1.1, r10 |
+| hold | 8 ps, slow and fast corners | `func` +3.1 at FF; `shift` +1.6 at FF, removal +5.9 at FF (sign-off) | 1.1, r10 |
+| clock balance | `clk_axi` mean within 25 ps of `clk_core`'s | 3.5 behind at SS, 5.2 ahead at FF (`make clock-check LEVEL=dprx_p4`) | 1.1, r10 |
+| port budgets | as `dprx` | sign-off `sdc`, `constrained` and `clocks` pass | 1.1, r10 |
+| outline | 1.6:1, north edge long, 48% at the floorplan; die at most 37,103 um2 | 243.648 x 152.28 um (37,103 um2), 48.3% at the floorplan | 1.1, r09, r10 |
+| floorplan | one row of four FIFO pairs north of the middle, each pipe's pixel pins over its own pair | `make check-floorplan LEVEL=dprx_p4` passes (588 pixel pins over 4 pairs) and fails with two pipes' pins exchanged; band south of the row at 40.5% | 1.1, r09, r10 |
+| layers | signals M1 to M7, power M8 and M9 | signal wire on M2 to M7 only, 0 opens, 0 shorts, 0 router markers | 1.1, r10 |
+| static IR drop | 3% per rail | VDD 1.28% (8.96 mV), VSS 1.09% (7.63 mV), *est.* | 1.1, r10 |
+| power | reported | 175.5 mW at TT on the four-stream workload run, *est.* | 1.1, r10 |
+| SLVT share | at most 28% of cells | 0.34% | 1.1, r10 |
+| latency | at most 56 core cycles | 51 on the RTL, the synthesised and the final netlist | 1.1, r10, `make latency LEVEL=dprx_p4` |
 | throughput | at least 115 payload bits per core cycle | 121.91, four streams on all 63 slots | bench |
-| long buses | fixed latency within the 56 cycles | framer to pipes +332.2, pixel bus +547.0, every bus met (`doc/bus_plan.rst`) | r10 |
-| size | planned: 85,206 cells after synthesis (18 SRAMs), by unit in `doc/plan.rst` | 85,007 in the final netlist, 76,702 as the size check counts them | r10 |
+| long buses | fixed latency within the 56 cycles | framer to pipes +332.2, pixel bus +547.0, every bus met (`doc/bus_plan.rst`) | 1.1, r10 |
+| size | planned: 85,206 cells after synthesis (18 SRAMs), by unit in `doc/plan.rst` | 85,007 in the final netlist, 76,702 as the size check counts them | 1.1, r10 |
 
 ## Status
 
-**Release 1.0 is commit `c59b275`, signed off.** A clean clone of that commit with an
-empty `build/` ran `make signoff` once, whole, in 2 h 50 min on 15 cores. Its sign-off run
-ended SIGNOFF PASS (29 checks; `rebuilt` found all seven committed views equal to the
-ones just built), every own check passed and failed on its bad input, and `signoff run
-signoff/dprx.toml --release` then passed (29 checks, nothing open). Its databases,
-reports and views equal those of run r08 byte for byte; the GDS and SPEF differ only in their time stamps.
-The release record `runs/release_1.0.rst` lists what is handed over, with sizes and
-checksums.
+**Release 1.1 is commit `da1e25c`, signed off for both levels.** Two clean clones of that
+commit with an empty `build/` ran `make signoff SIGNOFF_LEVELS=dprx_p4` (3 h 21 min on 15
+cores, largest process 29.8 GiB) and `make signoff SIGNOFF_LEVELS=dprx` (1 h 53 min, largest process 23.6 GiB), staggered so
+that no two routes ran at once. Each sign-off run ended SIGNOFF PASS (29 checks; `rebuilt`
+found all seven committed views of the level equal to the ones just built), every own
+check passed and failed on its bad input, and `signoff run signoff/dprx_p4.toml
+--release` and `signoff run signoff/dprx.toml --release` then passed (29 checks each,
+nothing open). The `dprx_p4` databases, reports and views equal those of run r10 byte for
+byte, and the GDS and SPEF differ only in their time stamps. `dprx` came out as in
+release 1.0: the same final netlist (SHA-256), views, stage results and sign-off figures.
+The release record `runs/release_1.1.rst` gives the stage times and memory and lists
+what is handed over, with sizes and checksums.
 
-The RTL was frozen at commit `a6adb25` with the outline; one change since then, with its
-reason, is listed in `doc/plan.rst`. Run r08 closed the last misses: shift-mode hold is
-repaired in an ECO session that reads the shift constraints with the clock gates' test
-enable left free, so the gated pixel registers are timed as the sign-off times them; the
-`clk_axi` delay chain is sized again on the routed tree's extracted latency, and
-`clk_core` and `clk_pix` have a port buffer; the ECO route no longer reroutes the whole
-die when it stops on a pin without access.
+Release 1.0 (commit `c59b275`) was `dprx` alone, from one clean-clone `make signoff` in
+2 h 50 min (`runs/release_1.0.rst`); its databases equal run r08's. The RTL was frozen at
+commit `a6adb25` with the outline; one change since then, with its reason, is listed in
+`doc/plan.rst`. Run r08 closed the last misses of `dprx`: shift-mode hold is repaired in
+an ECO session that reads the shift constraints with the clock gates' test enable left
+free, so the gated pixel registers are timed as the sign-off times them; the `clk_axi`
+delay chain is sized again on the routed tree's extracted latency, and `clk_core` and
+`clk_pix` have a port buffer; the ECO route no longer reroutes the whole die when it
+stops on a pin without access.
 
-**`dprx_p4` is signed off on run r10, and release 1.1 is not cut.** The derivative was
-synthesised, placed (r09) and taken to GDS (r10) by the same flow with `LEVEL=dprx_p4`,
-and `signoff run signoff/dprx_p4.toml --record` on r10's final database ended SIGNOFF
-PASS, with every own check passing on it and failing on its bad input; `signoff/pending`
-is empty for both levels. Release 1.1 still needs its release run: `make signoff` from a
-clean clone for `dprx_p4` (about 3 h 50 min) and for `dprx` (whose build files now take
-the level as a parameter, so it is rebuilt and its views must come out equal), then
-`signoff run ... --release` for both. Run r11 built `dprx` from clean clones with the
-old and the new flow through global route, and every database and report came out
-equal. `signoff run signoff/dprx_p4.toml --release` on r10's database passed (30
-checks). The two levels' detailed routes take 24 and 30 GB, so they cannot overlap.
+`dprx_p4` is the same RTL at `NUM_PIPES` = 4 in a wrapper of its own (`rtl/dprx_p4.sv`),
+with no RTL change, so the two-pipe netlist is untouched. It was synthesised, placed
+(r09) and taken to GDS (r10) by the same flow with `LEVEL=dprx_p4`, with no stage script
+changed. The two levels' detailed routes take 24 and 30 GB, so they cannot overlap on a
+48 GB machine; one `make signoff` for both levels runs them one after the other.
 
 Open, with nothing failing:
 
@@ -151,7 +154,7 @@ machine; 1,478 s for `dprx` alone at `c59b275`, beside the release run of 1.0).
 | `make handoff` | the views that integration reads, copied into `views/` with the pin list checked |
 | `make signoff-own` | the own checks on the final netlist and layout (scan flush, four-state reset, latency, SLVT share, floorplan with each pipe's pixel pins over its pair, clock balance), each also shown failing on a bad input |
 | `make bus-slack BUS_DB=... BUS_SPEF=...` | worst setup and hold slack and routed layers of each long bus |
-| `make signoff` | every level, one after the other, from a clean checkout to GDS, the views, the full sign-off run and the own checks (`SIGNOFF_LEVELS=dprx_p4` picks one). `dprx` took 2 h 50 min in the release run of 1.0 (detailed route 69 minutes, 24 GB); `dprx_p4` took about 3 h 50 min in r10 (detailed route 95 minutes, 30 GB) |
+| `make signoff` | every level, one after the other, from a clean checkout to GDS, the views, the full sign-off run and the own checks (`SIGNOFF_LEVELS=dprx_p4` picks one). In the release run of 1.1, `dprx` took 1 h 53 min (detailed route 56 minutes, 23 GiB) and `dprx_p4` 3 h 21 min (detailed route 92 minutes, 30 GiB); they cannot route at once on 48 GB |
 
 `build/` holds every output and is not committed. `scripts/gds_picture.py` (KLayout),
 `scripts/drop_map.py` (from the sign-off's `ir/VDD.voltage.csv`) and
