@@ -201,8 +201,8 @@ from the requirements and the plan's section on the derivative.
      - For ``dprx_p4`` CI runs the function checks, synthesis, the floorplan stage with
        its checks and the early sign-off on the synthesised netlist, beside the
        ``dprx`` flow.
-     - CI time with both levels: 1,181 s from a clean clone at commit ``d266bf2``
-       (README, Building and testing)
+     - CI time with both levels from a clean clone: 1,181 s at commit ``d266bf2`` and
+       705 s at ``c1a133e`` (README, Building and testing)
    * - D4
      - The size check allows 1.5 times the ``cells`` setting, so ``cells = 170000``
        lets 255,000 cells pass although the setting was described as a ceiling.

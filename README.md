@@ -138,9 +138,10 @@ checks, and `signoff run --early` on the placed database. For `dprx_p4` it runs 
 the testbench and latency run, the sign-off's function checks, synthesis, the floorplan
 stage with `make check-floorplan-planned` and `check-floorplan-pixels-bad`, and
 `signoff run --early` on the synthesised netlist, beside the `dprx` jobs. From a clean
-clone with an empty HOME it took 1,181 s on 15 cores at commit `d266bf2` with nothing
-else running (1,366 s at `cf64348` while a detailed route of `dprx_p4` shared the
-machine; 1,478 s for `dprx` alone at `c59b275`, beside the release run of 1.0).
+clone with an empty HOME it took 705 s on 15 cores at commit `c1a133e` with nothing else
+running. Earlier runs: 1,181 s at `d266bf2` with nothing else running, 1,366 s at
+`cf64348` while a detailed route of `dprx_p4` shared the machine, and 1,478 s for `dprx`
+alone at `c59b275`, beside the release run of 1.0.
 
 | target | what it does |
 |---|---|
