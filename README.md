@@ -134,7 +134,7 @@ The test command is `make ci` (what `.ci/run` calls). It runs the model's tests,
 the unit benches, the pin list check, the top-level testbench and latency run, the
 sign-off's function checks (`signoff run signoff/dprx.toml --only
 lock,design,bench,coverage,mutants`), the flow through detailed placement with its own
-checks, and `signoff run --early` on the placed database. For `dprx_p4` it runs lint,
+checks, and `signoff run --early` on the global-placement database. For `dprx_p4` it runs lint,
 the testbench and latency run, the sign-off's function checks, synthesis, the floorplan
 stage with `make check-floorplan-planned` and `check-floorplan-pixels-bad`, and
 `signoff run --early` on the synthesised netlist, beside the `dprx` jobs. From a clean
