@@ -142,7 +142,9 @@ The three resets are active low, asserted asynchronously and released through a
 synchroniser in each domain. Any order and any overlap is allowed, and the SoC needs no
 timing relation between a reset and the clocks. In functional mode each reset pin is
 bounded to one core period (888.8 ps, ``set_max_delay -ignore_clock_latency``) up to its
-synchroniser, with no hold or removal check. In ``test_mode`` the synchronisers pass the
+synchroniser, and through it to the first registers of its domain, with no hold or
+removal check. The core reset also reaches the register unit's synchroniser on
+``clk_axi`` that way. In ``test_mode`` the synchronisers pass the
 pins straight through, so in scan shift the reset pins are timed as data against their
 own domain's clock.
 
@@ -158,11 +160,14 @@ testbench covers each case):
      - AXI port and ``irq``
    * - ``rst_core_n``
      - Words are dropped during the reset. The lanes then hunt, lock and align again
-       on the next LL-CP.
+       on the first LL-CP that finds every lane locked.
      - ``pix_valid`` stays low until a new frame starts after the reset, and that frame
        opens with ``pix_sof``. The VC tables and the pipe configuration are kept.
      - Accesses to core-domain registers wait with their ready or valid output low until
-       the core is out of reset. Other registers answer as usual.
+       the core is out of reset. The register unit sees the reset through a two-flop
+       synchroniser on ``clk_axi``, so an access accepted on the first two ``clk_axi``
+       edges after the fall (three if it falls close to an edge) is answered at once.
+       Other registers answer as usual.
    * - ``rst_pix_n``
      - Not affected.
      - Every pixel output is low during the reset, from the third pixel clock after it
@@ -171,11 +176,13 @@ testbench covers each case):
      - Not affected.
    * - ``rst_axi_n``
      - Not affected.
-     - Every pipe is disabled and flushed, so ``pix_valid`` falls within a few pixel
-       clocks and the frame is cut.
+     - Every pipe is disabled and flushed, so ``pix_valid`` falls within 16 ``clk_pix``
+       cycles of the fall of ``rst_axi_n`` and the frame is cut.
      - The ready and valid outputs fall with ``rst_axi_n``, without a clock edge, and stay
        low until the first rising edge of ``clk_axi`` after the synchroniser has
-       released. An access may be presented in the next cycle. The registers and both VC
+       released. The synchroniser releases on the second rising edge of ``clk_axi``
+       after ``rst_axi_n`` rises (the third if the pin rises close to an edge). An
+       access may be presented in the next cycle. The registers and both VC
        tables return to their reset values, so ``irq`` is low.
 
 Scan

@@ -61,8 +61,8 @@ are zero. There is no back-pressure: the scaler takes every clock in which
 
 The scaler must run ``clk_pix`` at no less than 9/32 of the pixel rate at 12 bits per
 component, and 1/4 of it otherwise (plus the line padding), since a pipe reads at most
-one 128-bit entry per pixel clock. At 600 MHz every stream that the link can carry is
-drained.
+one 128-bit entry per pixel clock. At 600 MHz a pipe drains every 12-bit stream that
+the link can carry, and up to 2.4 Gpixel/s at 6 to 10 bits.
 
 Pin order
 ~~~~~~~~~
@@ -82,8 +82,8 @@ AXI4-Lite port
 --------------
 
 The slave takes one write and one read at a time. ``axi_awready`` and ``axi_wready``
-rise together, once both the address and the data are valid and no write response is
-waiting. The write takes effect in the cycle in which it is accepted, and
+rise together one cycle after both the address and the data are valid and no write
+response is waiting, so a write takes two cycles at best. The write takes effect in the cycle in which it is accepted, and
 ``axi_bvalid`` rises in the next cycle. ``axi_arready`` rises when no read response is
 waiting, and ``axi_rvalid`` with the data follows one cycle after acceptance. Address
 bits 1:0 are ignored. Reads of unmapped addresses return zero, writes to them and to
@@ -94,10 +94,19 @@ an enabled byte.
 During ``rst_axi_n`` the three ready outputs and both valid outputs are low. The port
 counts as in reset from the fall of ``rst_axi_n`` (the ready outputs fall without a
 clock edge) until the first rising edge of ``clk_axi`` after its synchroniser has
-released; an access may be presented in the cycle that follows.
+released; an access may be presented in the cycle that follows. The synchroniser
+releases on the second rising edge of ``clk_axi`` after ``rst_axi_n`` rises (the third
+if the pin rises close to an edge). An access presented earlier waits with its ready
+output low.
 
 An access to a core-domain register (marked *core* below) waits, with its ready or
-valid output low, while the core is in reset, and completes once it is out.
+valid output low, while the core is in reset, and completes once it is out. The
+register unit sees the core reset through a two-flop synchroniser on ``clk_axi``. An
+access accepted on the first two ``clk_axi`` edges after ``rst_core_n`` falls (three if
+the pin falls close to an edge) is answered at once, with what the core registers hold
+at that edge, and a later one waits. Waiting accesses complete from the second
+``clk_axi`` edge after the core's own synchroniser has released. During ``rst_axi_n``,
+and for two ``clk_axi`` cycles after it, the register unit counts the core as in reset.
 
 Registers
 ---------
@@ -112,7 +121,9 @@ offset   name               access  dom.  fields
                                           [2] uncorrectable codeword, [3] ACT taken,
                                           [7:4] overflow of pipe 0 to 3,
                                           [11:8] frame start of pipe 0 to 3 (ECO 1)
-0x00C    ``IRQ_ENABLE``     RW      axi   same bits; ``irq`` = OR of status AND enable
+0x00C    ``IRQ_ENABLE``     RW      axi   same bits; ``irq`` = OR of status AND enable;
+                                          bits 7:4 are stored at every P, and bits
+                                          8+p of p at or above P read 0
 0x010    ``FEC_CORRECTED``  RO/WC   core  [15:0] corrected codewords, saturating
 0x014    ``FEC_FAILED``     RO/WC   core  [15:0] uncorrectable codewords, saturating
 0x100    ``PIPE_CTRL``      RW      axi   [0] enable, [2:1] bits per component (0: 6,
@@ -121,7 +132,8 @@ offset   name               access  dom.  fields
          + 0x10 p                         8,188), [28:16] height H in lines (1 to 8,191)
 0x108    ``PIPE_STATUS``    RO      core  [0] running (enabled, out of flush), [1] has
          + 0x10 p                         slots in the active table, [31:16] frame starts
-                                          written into the FIFO, wrapping
+                                          written into the FIFO, wrapping, cleared only
+                                          by ``rst_core_n``
 0x200    ``VC_SHADOW``      RW      axi   slots 8k to 8k+7: bits 4j+2 to 4j hold slot
          + 4 k                            8k+j as {enable, stream[1:0]}, bit 4j+3 reads 0;
                                           slot 0's field reads 0
@@ -130,6 +142,7 @@ offset   name               access  dom.  fields
 =======  =================  ======  ====  =====================================================
 
 p runs from 0 to P-1 and k from 0 to 7. Pipe registers of p at or above P read zero.
+Bits outside the listed fields read 0, and writes to them are ignored.
 RO/WC counters are read-only, and any write to them clears them. The register reset
 values are zero, but ``ID``. Registers marked *core* are cleared by ``rst_core_n``
 and kept through ``rst_axi_n``. The others are cleared by ``rst_axi_n`` only.
@@ -138,7 +151,10 @@ and kept through ``rst_axi_n``. The others are cleared by ``rst_axi_n`` only.
 ``IRQ_STATUS`` bits are set by one-cycle core events that are held until the
 ``clk_axi`` side has taken them, so no event is lost. ``PIPE_SIZE`` and the
 bits-per-component field may be changed only while the pipe is disabled. A change
-while enabled has no defined result until the next disable.
+while enabled has no defined result until the next disable. A disable of any length
+will do, and the ``PIPE_CTRL`` write that enables the pipe may carry the new bits per
+component. The pixel side takes the new values after the flush that the disable starts,
+and before it reads the first entry of the next frame.
 
 Frame-start interrupts
 ----------------------
@@ -146,7 +162,8 @@ Frame-start interrupts
 Version 2 of the register unit, built by functional ECO 1 as the levels
 ``dprx_eco1`` and ``dprx_p4_eco1`` (release 1.2), adds one interrupt source per
 pipe. ``dprx`` and ``dprx_p4`` keep version 1, where bits 15:8 of both registers
-read 0 and ignore writes.
+read 0 and ignore writes. Version 2 also repairs five faults of version 1, which the
+README lists. Where the two differ, this document gives version 2's behaviour.
 
 ``IRQ_STATUS[8+p]`` is set when pipe p writes an entry that carries a frame start
 into its FIFO, the event that ``PIPE_STATUS[31:16]`` of pipe p counts. Where the
@@ -196,10 +213,18 @@ on the core side, before a ``clk_axi`` edge has taken   ``IRQ_STATUS`` stays set
 it (ECO 1)
 a counter write in the cycle in which it counts         the counter reads 1 afterwards: the clear acts
                                                         first and the event is counted
+a counter write and read accepted at the ``clk_axi``    the read returns the count from before that
+edge at which the counter takes a count                 edge, and the count taken there stays in the
+                                                        counter (ECO 1)
+an ACT while ``rst_axi_n`` holds the register unit in   the framer holds it; after the reset the
+reset                                                   register unit takes it, copies the reset shadow
+                                                        table and sets ``IRQ_STATUS[3]``
 an ACT in the MTP in which a stream loses all its       the pipe is not flushed; the slots of that MTP
 slots                                                   are delivered and the FIFO drains
 a disable of a pipe in mid-frame                        the pipe is flushed at once; the frame is cut
-                                                        and ``pix_valid`` falls within a few pixel clocks
+                                                        and ``pix_valid`` falls within 16 ``clk_pix``
+                                                        cycles of the ``clk_axi`` edge that accepts the
+                                                        write
 a frame start on a slot while the residue holds bytes   the residue is dropped; the frame starts on a new
                                                         entry
 an entry with the frame-start bit while a line is       the line and frame are abandoned without

@@ -199,11 +199,13 @@ window of five words and a word phase counter feed a 132-bit gearbox, a six-stag
 shifter that picks the block at the current bit offset. The offset has 132 values.
 
 The lock machine starts in hunt, at the first valid bit after reset. In hunt, a block whose header is not exactly one of
-the two codes slips the offset by one bit and clears the good count; 16 blocks in a
+the two codes slips the offset by one bit later, so the next candidate block starts
+133 bits on, and clears the good count; 16 blocks in a
 row with exact headers lock the lane. In lock, a header that is not exact is a bad
 header, and 4 bad headers in a row return the lane to hunt. The block that carries
 the fourth bad header still leaves the front end, and hunting starts with the next
-block. While locked, the block
+block. Whether the deskew starts on an LL-CP whose block carries a lane's fourth bad
+header is free. While locked, the block
 type follows the nearest code, and an invalid header is taken as data. Blocks leave
 the front end only while it is locked.
 
@@ -231,7 +233,9 @@ Alignment:
    holds at least one entry. Each read gives one beat.
 3. While aligned, a beat whose lanes disagree on the block-start or control flags
    loses alignment: the FIFOs are emptied and step 1 begins again. So does a lane
-   that leaves lock.
+   that leaves lock. A lane that leaves lock before reading starts empties nothing.
+   The lanes then stay misaligned, with undefined output, until a flag mismatch or an
+   overflow restarts step 1.
 4. The fill of a lane is the number of entries written, the holding register
    included, less the number read. A write in a cycle whose fill, after that cycle's
    read, is already 511 is an overflow. The writes of every lane in that cycle are
@@ -240,8 +244,11 @@ Alignment:
 
 At full valid duty with equal bit offsets, a lane that is S symbols ahead of the
 latest reaches a fill of S + 1, so skews up to 510 symbols are absorbed and a skew of
-511 overflows. The output register holds the beat with its control and block-start
-flags.
+511 overflows. Lanes that start on different LL-CPs (after a loss of alignment just
+before an LL-CP, a missed LL-CP, or a core reset with lanes locking on both sides of
+one) fill the earlier ones to 511, which is reported as a deskew overflow, and they
+align on the LL-CP after. The output register holds the beat with its control and
+block-start flags.
 
 FEC decoder
 ~~~~~~~~~~~
@@ -464,10 +471,16 @@ clk_pix   up to 600 MHz   from the scaler, asynchronous to both
 
 Paths between ``clk_core`` and ``clk_axi`` are synchronous and timed. A core-domain
 signal that ``clk_axi`` logic must see is held for at least two core cycles, or kept
-until the ``clk_axi`` side has taken it. The ``clk_pix`` crossings are the FIFO Gray
-pointers (two-flop synchronisers), the pipe enable (synchronised; the pipe
-configuration is held while the pipe is disabled and qualified by the synchronised
-enable), the flush handshake and the status bits back.
+until the ``clk_axi`` side has taken it. The core reset reaches the register unit
+through a two-flop synchroniser on ``clk_axi``, and every wait and response there is
+decided from that one flop. The ``clk_pix`` crossings are the FIFO Gray pointers
+(two-flop synchronisers), the pipe enable (synchronised), the flush handshake and the
+status bits back. The pipe configuration is written only while the pipe is disabled,
+and the pixel side takes it in every pixel clock in which the unpacker is out of frame
+with nothing queued and the FIFO reads empty through the synchronised write pointer.
+That holds through each flush and until the first entry written after the enabling
+write shows at the pixel side, by which time every write of the disable, size and
+enable sequence has been steady for a pixel clock or more.
 
 Each reset is active low, asserted asynchronously and released synchronously by a
 synchroniser in its own domain. Every other register has a synchronous reset from that
@@ -494,7 +507,10 @@ rst_axi_n       The registers and both VC tables return to their reset values,
 A stream FIFO is reset as a pair, because clearing one Gray pointer alone shows stale
 entries to the other side. A reset or flush on either side asserts both sides through
 synchronisers, neither side leaves it until both have entered it, and the write side
-then waits for a frame start. A pipe is flushed in the same way when it is disabled or
+then waits for a frame start. The pixel side's two handshake bits change one at a time
+(00, 10, 11, 01, 00), so the core side never reads a mixture of them as a new request.
+The read side clears its pointer only in the 11 state, once the write side is held in
+the flush, so the write side never compares its pointer with a cleared one. A pipe is flushed in the same way when it is disabled or
 when it overflows. A pipe that loses its slots at an ACT is not flushed: the slots
 already steered reach the FIFO and the pixel side drains it, so the last frame is
 output in full.
