@@ -30,6 +30,10 @@ CHECKS_FLOW := $(LEVEL_BUILD)/eco
 endif
 SOURCE_PREFIX := $(if $(ECO_LEVEL),$(LEVEL_BUILD)/src/)
 
+# Tool sessions find the flow scripts and constraints under FLOW_ROOT. An ECO level's is a
+# folder of links to the repository's scripts and to the patched copy of the constraints.
+FLOW_ROOT := $(if $(ECO_LEVEL),$(LEVEL_BUILD)/root,$(ROOT))
+
 .PHONY: help
 help:
 	@grep -hE '^[a-z][a-z0-9_-]*:.*## ' $(MAKEFILE_LIST) | sed 's/:.*## /\t/'

@@ -104,7 +104,7 @@
   "flow": {
     "config": "eco/config.mk",
     "sdc": [
-      "constraints/dprx_func.sdc"
+      "build/dprx_eco1/src/constraints/dprx_func.sdc"
     ]
   },
   "goal": {

@@ -108,7 +108,7 @@
   "flow": {
     "config": "eco/config.mk",
     "sdc": [
-      "constraints/dprx_func.sdc"
+      "build/dprx_p4_eco1/src/constraints/dprx_func.sdc"
     ]
   },
   "goal": {

@@ -106,7 +106,7 @@ CLOCK_SPEF ?= $(BACKEND_DIR)/5_4_clean.spef
 
 clock-check: ## insertion delay and skew of each clock, fails if clk_axi's mean is over 25 ps from clk_core's
 	mkdir -p $(LEVEL_BUILD)/checks/clocks
-	BACKEND_DIR=$(LEVEL_BUILD)/checks/clocks FLOW_DIR=$(PLACED_DIR) FLOW_STAGE=check $(if $(CLOCK_SPEF),CLOCK_SPEF=$(CLOCK_SPEF)) \
+	ROOT=$(FLOW_ROOT) BACKEND_DIR=$(LEVEL_BUILD)/checks/clocks FLOW_DIR=$(PLACED_DIR) FLOW_STAGE=check $(if $(CLOCK_SPEF),CLOCK_SPEF=$(CLOCK_SPEF)) \
 	  CLOCK_DB=$(CLOCK_DB) openroad -no_splash -exit -threads $(BACKEND_THREADS) scripts/clock_check.tcl
 
 # SLVT share of the final database

@@ -9,7 +9,7 @@ ECO_SOURCE := $(LEVEL_BUILD)/src
 ECO_DIR := $(LEVEL_BUILD)/eco
 ECO_START := $(BASE_BUILD)/backend/6_final.odb
 ECO_START_SPEF := $(BASE_BUILD)/backend/5_4_clean.spef
-ECO_SOURCE_TREES := rtl model tb tests designs
+ECO_SOURCE_TREES := rtl model tb tests designs constraints
 ECO_THREADS := 4
 ECO_ROUTE_THREADS := 8
 
@@ -29,6 +29,10 @@ $(ECO_SOURCE)/patch.key: $(ECO_DIR)/source.key
 	mkdir -p $(ECO_SOURCE)
 	cp -r $(ECO_SOURCE_TREES) $(ECO_SOURCE)/
 	cd $(ECO_SOURCE) && patch -p1 --no-backup-if-mismatch --quiet < $(ROOT)/eco/eco1.patch
+	rm -rf $(FLOW_ROOT)
+	mkdir -p $(FLOW_ROOT)
+	ln -s $(ROOT)/flow $(ROOT)/scripts $(ROOT)/eco $(FLOW_ROOT)/
+	ln -s $(ECO_SOURCE)/constraints $(FLOW_ROOT)/constraints
 	cp $< $@
 
 # Every copied source waits for the patch, and so do the targets that read the copy
@@ -39,7 +43,7 @@ lint regs-unit fourstate fourstate-bad test latency: $(ECO_SOURCE)/patch.key
 
 # Synthesis
 $(ECO_DIR)/synth.key: $(ECO_SOURCE)/patch.key FORCE
-	@scripts/flow_key.sh $@ eco/config.mk flow/config.mk mk/flow.mk constraints/dprx_func.sdc $(ECO_SOURCE)/rtl/*
+	@scripts/flow_key.sh $@ eco/config.mk flow/config.mk mk/flow.mk $(ECO_SOURCE)/constraints/dprx_func.sdc $(ECO_SOURCE)/rtl/*
 
 $(ECO_DIR)/1_synth.v: $(ECO_DIR)/synth.key
 	rm -rf $(ECO_DIR)/orfs
@@ -55,9 +59,9 @@ $(ECO_DIR)/1_synth.v: $(ECO_DIR)/synth.key
 # Each saves a database in the level's backend folder. The two routes run the base closure's
 # route and clean-up sessions unchanged: the first in a folder of its own after the repair of
 # the new cells, the second after the hold sessions.
-ECO_COMMON := flow/load.tcl flow/settings.tcl flow/backend.tcl constraints/dprx_func.sdc
+ECO_COMMON := flow/load.tcl flow/settings.tcl flow/backend.tcl $(ECO_SOURCE)/constraints/dprx_func.sdc
 ECO_ROUTE1 := $(BACKEND_DIR)/route1
-ECO_SESSION = LEVEL=$(LEVEL) ROOT=$(ROOT) FLOW_DIR=$(PLACED_DIR) ECO_START=$(ECO_START) ECO_START_SPEF=$(ECO_START_SPEF) $(TIMED) openroad -no_splash -exit
+ECO_SESSION = LEVEL=$(LEVEL) ROOT=$(FLOW_ROOT) FLOW_DIR=$(PLACED_DIR) ECO_START=$(ECO_START) ECO_START_SPEF=$(ECO_START_SPEF) $(TIMED) openroad -no_splash -exit
 ECO_ATTEMPTS := 4
 
 eco-netlist: $(BACKEND_DIR)/eco_netlist.odb ## the patched cones copied into a copy of the base level's final database
@@ -118,7 +122,7 @@ $(ECO_ROUTE1)/5_4_clean.odb: $(ECO_ROUTE1)/route.key | $(BACKEND_DIR)/eco_repair
 	$(call eco_route,$(ECO_ROUTE1),$(BACKEND_DIR)/eco_repair.odb,$(BACKEND_DIR)/eco_start.placement,$(BACKEND_DIR)/eco_touched.txt)
 
 $(BACKEND_DIR)/eco_shift.key: $(ECO_ROUTE1)/route.key FORCE
-	@scripts/flow_key.sh $@ eco/hold.tcl constraints/dprx_shift.sdc $(ECO_COMMON) $(ECO_ROUTE1)/route.key
+	@scripts/flow_key.sh $@ eco/hold.tcl $(ECO_SOURCE)/constraints/dprx_shift.sdc $(ECO_COMMON) $(ECO_ROUTE1)/route.key
 
 $(BACKEND_DIR)/eco_shift.odb: $(BACKEND_DIR)/eco_shift.key | $(ECO_ROUTE1)/5_4_clean.odb
 	set -o pipefail; HOLD_MODE=shift HOLD_ROUTED=$(ECO_ROUTE1)/5_4_clean BACKEND_DIR=$(BACKEND_DIR) $(ECO_SESSION) -threads $(ECO_THREADS) eco/hold.tcl 2>&1 \

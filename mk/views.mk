@@ -2,7 +2,7 @@
 
 VIEW_DIR := $(BACKEND_DIR)/views
 VIEW_FILES := $(addprefix $(VIEW_DIR)/$(LEVEL),.lef .v .spef _func.sdc _shift.sdc _slow.lib _typ.lib _fast.lib _pins.csv)
-VIEW_INPUTS := flow/views.tcl flow/backend.tcl flow/load.tcl flow/settings.tcl constraints/dprx_func.sdc constraints/dprx_shift.sdc
+VIEW_INPUTS := flow/views.tcl flow/backend.tcl flow/load.tcl flow/settings.tcl $(addprefix $(SOURCE_PREFIX)constraints/,dprx_func.sdc dprx_shift.sdc)
 HANDOFF_DIR := views
 # An ECO level's views are written under its top module's name and handed off under the level's
 VIEW_KINDS := .lef _slow.lib _typ.lib _fast.lib _func.sdc _shift.sdc _pins.csv
@@ -29,7 +29,7 @@ $(VIEW_DIR)/views.key: FORCE
 # Sessions, each Liberty corner in one of its own
 define view_session
 	mkdir -p $(BACKEND_DIR)/logs
-	set -o pipefail; BACKEND_DIR=$(BACKEND_DIR) FLOW_DIR=$(PLACED_DIR) VIEW=$(1) \
+	set -o pipefail; ROOT=$(FLOW_ROOT) BACKEND_DIR=$(BACKEND_DIR) FLOW_DIR=$(PLACED_DIR) VIEW=$(1) \
 	  $(TIMED) openroad -no_splash -exit -threads $(BACKEND_THREADS) flow/views.tcl 2>&1 | tee $(BACKEND_DIR)/logs/views_$(1).log
 endef
 

@@ -10,11 +10,11 @@ gds = "build/dprx_p4_eco1/backend/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/dprx_func.sdc"]
+sdc = ["build/dprx_p4_eco1/src/constraints/dprx_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/dprx_shift.sdc"]
+sdc = ["build/dprx_p4_eco1/src/constraints/dprx_shift.sdc"]
 
 # SRAMs: kit views, own behavioural models (the shipped register-file models have other ports)
 [[macro]]
@@ -40,7 +40,7 @@ reason = "scan flip-flops are swapped in after the floorplan and chains are stit
 scheme = "reset"
 from = ["rst_core_n", "rst_axi_n", "rst_pix_n"]
 modes = ["func"]
-reason = "each reset port enters its own domain's reset synchroniser"
+reason = "each reset port enters its own domain's reset synchroniser, and the core reset reaches the clk_axi register unit only through the two-flop synchroniser u_core_reset_at_axi"
 
 # Pixel clock crossings
 [[crossing]]
@@ -57,7 +57,7 @@ reason = "frame-start bits of FIFO entries, read only at entries that the synchr
 [[crossing]]
 scheme = "qualified"
 from = ["u_dprx.u_regs.pipe_height", "u_dprx.u_regs.pipe_width", "u_dprx.u_regs.pipe_bpc"]
-reason = "pipe configuration, held while the pipe is disabled and taken on the pixel side only while the synchronised enable is low"
+reason = "pipe configuration, written only while the pipe is disabled and taken on the pixel side only while the unpacker is out of frame with nothing queued and the FIFO reads empty through the synchronised write pointer, which holds through every flush and ends with the first entry written after the enabling write"
 
 # Ports with fixed or ignored bits
 [[allow]]
