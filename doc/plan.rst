@@ -694,16 +694,18 @@ the synthesised, placed and final netlists of run r08. The four-pipe figure is `
 latency LEVEL=dprx_p4`` on the RTL and ``make latency-netlist LEVEL=dprx_p4`` on the
 synthesised netlist and the final netlist of run r10.
 
-Functional ECO 1: frame-start interrupt
----------------------------------------
+Functional ECO 1: frame-start interrupt and repairs
+---------------------------------------------------
 
-Release 1.2 adds one interrupt source per pipe to both signed-off levels. The display
+Release 1.2 adds one interrupt source per pipe to both signed-off levels, and repairs
+five faults that releases 1.0 and 1.1 keep (the README lists them). The display
 firmware has to know when each stream's frames arrive, after it enables a pipe and after
 each ACT, to pace its per-frame work and to run a frame-rate monitor. Until now it could
 only poll the frame-start count in ``PIPE_STATUS``, a core-domain read that holds the
 AXI port while it waits. The new bits are given in ``interface.rst`` (Frame-start
 interrupts): ``IRQ_STATUS[8+p]`` and ``IRQ_ENABLE[8+p]`` for pipe p, byte 1 of the
-write strobe for bits 15:8, and version 2 in ``ID``.
+write strobe for bits 15:8, and version 2 in ``ID``. The repairs are given with the
+units they touch (Stream pipe, Clocks, resets and modes) and in ``interface.rst``.
 
 The change is made the way a block is changed late, on the routed databases of release
 1.1. The RTL and flow of 1.1 stay as they are and still rebuild 1.1. The RTL, model,
@@ -728,12 +730,27 @@ register                               clock      change
 ``u_regs.axi_rdata[8]`` to ``[11]``    clk_axi    read mux: the new bits of ``IRQ_STATUS``
                                                   and ``IRQ_ENABLE`` (bits 8 to 7+P), and
                                                   version 2 in ``ID`` (bits 8 and 9)
+``u_core_reset_at_axi``                clk_axi    new: two-flop synchroniser of the core
+                                                  reset (A2)
+``u_regs`` read wait, read valid,      clk_axi    read the synchronised core reset (A2)
+read data and write ready
+``u_core_status.corrected_step``,      clk_core   new: the count taken at the last edge
+``failed_step``                                   (F1)
+``u_core_status.corrected_count``,     clk_core   a clear keeps the step (F1)
+``failed_count``
+``pix_bpc``, ``pix_last_group`` and    clk_pix    taken while the unpacker is idle and the
+``pix_last_line`` of each pipe                    FIFO reads empty (A1)
+``u_flush.pix_flush`` and              clk_pix    one bit at a time (A3)
+``pix_seen`` of each pipe
+``u_unpacker.read_pointer``,           clk_pix    cleared in the flush's 11 state only,
+``read_pointer_gray`` of each pipe                held through a reset (A4)
 =====================================  =========  ===========================================
 
 At P = 2 bits 10 and 11 of the read data keep their logic, so the patch changes the
 cones of 2 read data registers there and of 4 at P = 4. The event is the
 ``frame_start_event`` output of each pipe's repacker, which already feeds the frame
-counter of ``PIPE_STATUS``, so no pipe changes. Bits 12 to 15 and the bits of absent
+counter of ``PIPE_STATUS``, so the interrupt changes no pipe. The repairs A1, A3 and A4
+change the pixel half of every pipe. Bits 12 to 15 and the bits of absent
 pipes are masked to 0 in the register unit, so synthesis keeps no register for them.
 
 Build
@@ -773,8 +790,9 @@ stage              what it does, database written
                    nearest chain of their clock and connects them to the nearest leaf net
                    of their clock tree (``eco_netlist.odb``)
 ``eco-place``      fill out, every start cell locked, the new cells legalised from the
-                   mean place of their neighbours into free sites beside the register unit
-                   and the core status unit (``eco_place.odb``)
+                   mean place of their neighbours into free sites beside them, in the
+                   register unit, the core status unit and each pipe's pixel half
+                   (``eco_place.odb``)
 ``eco-repair``     sizing and electrical repair of the new cells, start cells and every net
                    that reaches one held, on the base's extracted parasitics for the nets
                    the patch left alone and placement estimates for the others

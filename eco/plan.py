@@ -511,6 +511,14 @@ def main(old_path, new_path, final_path, plan_path, report_path):
                 flops.remove(flop)
                 order.append(flop)
                 last = places[flop]
+            # A chain that ends on a synchroniser's first stage fails the crossing check,
+            # so such a flop goes ahead of the last flop that is not one
+            if ".stage1" in order[-1]:
+                others = [flop for flop in order if ".stage1" not in flop]
+                if not others:
+                    sys.exit(f"chain {chain} would end on the synchroniser stage {order[-1]}")
+                order.remove(others[-1])
+                order.append(others[-1])
             edits.append(("scan", chain, *order))
             report.append(f"  chain {chain} ({port}) ends on {chain_end[chain]}, then {' '.join(order)}")
 

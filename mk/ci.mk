@@ -52,18 +52,20 @@ ci-p4-flow: ## dprx_p4: synthesis, floorplan stage and its checks, early sign-of
 	signoff run signoff/dprx_p4.toml --early $(BUILD)/dprx_p4/flow/1_synth.v --out $(BUILD)/dprx_p4/signoff/early
 
 # Functional ECO 1 on both levels: the patch applied to a copy of the sources, lint, the
-# register unit bench, the testbench and the sign-off's function checks on the patched RTL,
-# then the ECO's synthesis and the early sign-off of its constraints on that netlist
+# register unit bench, the flush bench and the core reset check, the testbench and the
+# sign-off's function checks on the patched RTL, then the ECO's synthesis and the early
+# sign-off of its constraints on that netlist
 define ci_eco
 	$(MAKE) eco-source LEVEL=$(1)
 	$(MAKE) lint regs-unit LEVEL=$(1)
+	$(MAKE) eco-checks LEVEL=$(1)
 	$(MAKE) test LEVEL=$(1)
 	signoff run signoff/$(1).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/$(1)/signoff/ci
 	$(MAKE) eco-synth LEVEL=$(1)
 	signoff run signoff/$(1).toml --early $(BUILD)/$(1)/eco/1_synth.v --out $(BUILD)/$(1)/signoff/early
 endef
 
-ci-eco-function: ## dprx_eco1: patch, lint, register bench, testbench, function checks and early sign-off
+ci-eco-function: ## dprx_eco1: patch, lint, unit benches and checks, testbench, function checks and early sign-off
 	$(call ci_eco,dprx_eco1)
 
 ci-p4-eco-function: ## dprx_p4_eco1: the same at four pipes

@@ -136,6 +136,18 @@ with no RTL change, so the two-pipe netlist is untouched. It was synthesised, pl
 changed. The two levels' detailed routes take 24 and 30 GB, so they cannot overlap on a
 48 GB machine; one `make signoff` for both levels runs them one after the other.
 
+Releases 1.0 and 1.1 (`dprx`, `dprx_p4`, RTL `053be6a`) keep five RTL faults, present
+at two, three and four pipes. Their RTL stays as released, so that both releases still
+rebuild. The ECO levels repair them in the ECO's patch (`eco/eco1.patch`):
+
+| fault | effect in releases 1.0 and 1.1 | repair in the ECO levels |
+|---|---|---|
+| A1 | A disable shorter than about one pixel clock is never seen by the pixel side, which keeps unpacking with the old `PIPE_SIZE` and bits per component, with no status bit. | The pixel side takes the configuration whenever its unpacker is out of frame with nothing queued and the FIFO reads empty, which every flush produces. |
+| A2 | A core-register read accepted as `rst_core_n` asserts can get no response (the AXI port hangs until `rst_axi_n`) or two. The core reset reaches the `clk_axi` register unit unsynchronised and is sampled by several flops. | The core reset crosses to `clk_axi` through a two-flop synchroniser, and every decision of the register unit reads that one flop. |
+| F1 | A `FEC_CORRECTED` or `FEC_FAILED` write and read accepted at the `clk_axi` edge at which the counter takes a frame's count lose that count. | The clear keeps the count taken at the accepting edge. |
+| A3 | The end of a pipe flush can start a second flush when the core samples the two handshake bits in a mixture; a frame start during it is dropped. | The pixel side's two handshake bits change one at a time. |
+| A4 | `rst_pix_n` alone can set a pipe's overflow bit in `IRQ_STATUS`, because the read pointer clears before the write side is in the flush. | The read pointer clears only once the write side is held in the flush. |
+
 Open, with nothing failing:
 
 - Hold margins at FF are thin: in `dprx` `shift` hold +1.8 ps and removal +2.5 ps, `func`
