@@ -18,6 +18,13 @@ SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC|ICG)")
 CHAINS_OF_CLOCK = {"clk_core": [0, 1, 2, 3, 4], "clk_axi": [5], "clk_pix": [6, 7]}
 PREFIX = "eco1_"
 
+# Nets that the patch moves to a new source in one unit: (old net, new net, unit). The
+# unit's loads of the old net take the new net, and both count as one leaf when endpoints
+# are compared, so that the unit's logic stays in place. The register unit reads the core
+# reset through a synchroniser of its own, and without this every read data register's
+# cone would be copied.
+REWIRED = [("core_reset", "core_reset_at_axi", "u_regs/")]
+
 
 def words(line):
     return [braced or bare for braced, bare in TOKEN.findall(line)] if "{" in line else line.split()
@@ -57,6 +64,7 @@ class Netlist:
                         self.loads.setdefault(net, []).append(("@port", name))
         self.hashes = {}
         self.values = {}
+        self.aliases = {}
 
     def role(self, inst):
         master = self.masters[inst]
@@ -110,7 +118,12 @@ class Netlist:
                 stack.pop()
                 continue
             source = self.driver.get(top)
-            if source is None:
+            if top in self.aliases:
+                if self.aliases[top] not in values:
+                    stack.append(self.aliases[top])
+                    continue
+                value = values[self.aliases[top]]
+            elif source is None:
                 value = 0
             elif source[0] == "@port":
                 value = pattern(("port", source[1]))
@@ -220,6 +233,11 @@ def main(old_path, new_path, final_path, plan_path, report_path):
     new = Netlist(new_path)
     final = Netlist(final_path)
     report = []
+    for old_net, new_net, _ in REWIRED:
+        for netlist, net in ((old, old_net), (new, old_net), (new, new_net)):
+            if net not in netlist.driver:
+                sys.exit(f"rewired net {net} is not in a synthesised netlist")
+        new.aliases[new_net] = old_net
 
     # Final registers by the name that synthesis gave them
     final_registers = {base_name(i): i for i in final.masters if final.role(i) in ("register", "macro")}
@@ -286,6 +304,7 @@ def main(old_path, new_path, final_path, plan_path, report_path):
     unused_outputs = []
     reused = 0
     pending = [through_buffers(new_ends[key]) for key in changed]
+    pending += [through_buffers(new_net) for _, new_net, _ in REWIRED]
     while pending:
         net = pending.pop()
         if net in mapped:
@@ -487,6 +506,15 @@ def main(old_path, new_path, final_path, plan_path, report_path):
             edits.append(("connect", final_registers[inst], pin, target))
     for name in removed_registers:
         edits.append(("remove", final_registers[name]))
+    for old_net, new_net, unit in REWIRED:
+        moved = [(inst, pin) for inst, pin in old.loads.get(old_net, []) if inst.startswith(unit)]
+        for inst, pin in moved:
+            if final.pins.get(inst, {}).get(pin) is None:
+                sys.exit(f"load {inst} {pin} of {old_net} is not in the final database")
+            edits.append(("disconnect", inst, pin))
+            edits.append(("connect", inst, pin, mapped[through_buffers(new_net)][1]))
+        report.append(f"loads of {old_net} in {unit} moved to {new_net}: {len(moved)}")
+        report += [f"  {inst} {pin}" for inst, pin in moved]
 
     # Scan: each new register at the end of the nearest chain of its clock
     chain_end = {}

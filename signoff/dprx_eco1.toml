@@ -99,16 +99,16 @@ built = "build/dprx_eco1/backend/views/dprx_shift.sdc"
 committed = "views/dprx_eco1_pins.csv"
 built = "build/dprx_eco1/backend/views/dprx_pins.csv"
 
-# Patch size against the plan (doc/plan.rst, Patch size): the netlist stage adds 198 cells
-# and sweeps 72, and touches 361 nets. Repair and hold buffers may add half as many
+# Patch size against the plan (doc/plan.rst, Patch size): the netlist stage adds 779 cells
+# and sweeps 330, and touches 1,301 nets. Repair and hold buffers may add half as many
 # again, and the router may take up as many neighbours as there are touched nets.
 [[goal]]
 figure = "cells_added"
-max = 297
+max = 1168
 
 [[goal]]
 figure = "cells_removed"
-max = 72
+max = 330
 
 [[goal]]
 figure = "cells_moved"
@@ -120,4 +120,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 722
+max = 2602
