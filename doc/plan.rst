@@ -783,7 +783,9 @@ stage              what it does, database written
                    structure in the same unit, without the synthesis buffers. Each new
                    input takes the net of the start net's buffer tree whose driver is
                    nearest, and a start net that feeds two or more new inputs feeds
-                   them through one new buffer, so that it gains a single load.
+                   them through one new buffer, so that it gains a single load. A net
+                   that the patch gives a new source in one unit (the register unit's core
+                   reset) is moved at that unit's loads instead of copying their cones.
                    ``eco/netlist.tcl`` makes the edits on a copy of the base's
                    final database, sweeps the gates and buffers that fed only the old
                    next-state pins, makes the new registers scan flops at the end of the
@@ -812,32 +814,41 @@ Patch size
 ~~~~~~~~~~
 
 The netlist stage gives the patch's planned size. The sign-off's ``frozen`` check gives
-the built size, in the run record.
+the built size, in the run record. The figures are those of run r13 for ``dprx_eco1``.
+The netlist stage of ``dprx_p4_eco1`` has not run on the repaired patch yet, so its goals
+are still those of run r12's frame-start patch.
 
-======================================  ===============  ==================
-figure                                  ``dprx_eco1``    ``dprx_p4_eco1``
-======================================  ===============  ==================
-endpoints whose next state changes      9 (6 new)        17 (12 new)
-gates copied from the new synthesis     157              231
-new registers                           6                12
-buffers between start nets and new      35               32
+======================================  ===============
+figure                                  ``dprx_eco1``
+======================================  ===============
+endpoints whose next state changes      119 (12 new)
+gates copied from the new synthesis     653
+new registers                           12
+buffers between start nets and new      114
 inputs
-cells added by the netlist stage        198              275
-start cells removed by the sweep        72               113
-nets touched by the netlist stage       361              493
-======================================  ===============  ==================
+loads moved to a new net                4
+cells added by the netlist stage        779
+start cells removed by the sweep        330
+nets touched by the netlist stage       1,301
+======================================  ===============
 
-The new logic is larger than the old because the old read-data cones shared their
-address decode with the other bits, which keep it, while the copied cones carry a decode
-of their own. The buffers between start nets and new inputs keep that decode off the
-address trees of the untouched read bits. Without them the first build of
-``dprx_eco1`` put up to 14 new loads on one branch of the ``axi_araddr[3]`` tree, and
-``axi_rdata[0]``, whose logic the patch leaves alone, lost 11.4 ps (run r12, first
-build). The repair and the hold sessions add buffers on top. The sign-off goals on the
-``frozen`` figures are set from these figures: cells added at most 1.5 times the
-netlist stage's, cells removed at most the sweep's, no start cell moved or resized, and
-nets rerouted at most twice the touched nets, which leaves room for the neighbours that
-the router takes up.
+Most of the patch is the repairs. Each pipe's configuration registers (26 bits) and read
+pointers (16 bits) get new next-state logic, and synthesis of the patched unpacker
+restructures the pointer and read-enable logic, so little of the old logic can be reused
+there. The counters of ``u_core_status`` keep their adders, but the clear now loads a sum.
+The register unit's read-data cones read the core reset, so they would all change with
+A2. Instead, the netlist stage moves the register unit's four loads of the core reset net
+to the new synchroniser's output and compares the two nets as one leaf, which leaves the
+read-data cones in place (without it the stage added 1,687 cells and removed 1,217).
+
+The copied cones carry logic of their own, and start nets that feed two or more new
+inputs feed them through one new buffer. Without that buffer the first build of run
+r12 put up to 14 new loads on one branch of the ``axi_araddr[3]`` tree, and
+``axi_rdata[0]``, whose logic the patch leaves alone, lost 11.4 ps. The repair and the
+hold sessions add buffers on top. The sign-off goals on the ``frozen`` figures are set
+from these figures: cells added at most 1.5 times the netlist stage's, cells removed at
+most the sweep's, no start cell moved or resized, and nets rerouted at most twice the
+touched nets, which leaves room for the neighbours that the router takes up.
 
 Frozen table
 ~~~~~~~~~~~~

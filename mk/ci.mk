@@ -3,11 +3,15 @@
 
 SIGNOFF_CI := $(BUILD)/signoff/ci
 
-.PHONY: ci ci-function ci-units ci-flow ci-checks ci-p4-function ci-p4-flow ci-eco-function ci-p4-eco-function
+.PHONY: ci ci-function ci-units ci-flow ci-checks ci-p4-function ci-p4-flow ci-eco-function ci-p4-eco-function \
+	ci-eco-early ci-p4-eco-early
 
 ci: ## everything CI runs
 	$(MAKE) ci-units
-	$(MAKE) -j6 --output-sync=target ci-function ci-flow ci-p4-function ci-p4-flow ci-eco-function ci-p4-eco-function
+	$(MAKE) eco-source LEVEL=dprx_eco1
+	$(MAKE) eco-source LEVEL=dprx_p4_eco1
+	$(MAKE) -j8 --output-sync=target ci-function ci-flow ci-p4-function ci-p4-flow ci-eco-function ci-p4-eco-function \
+	  ci-eco-early ci-p4-eco-early
 	$(MAKE) ci-checks
 
 ci-units: ## model tests, lint, the unit testbenches, the four-state reset run and the pin list check
@@ -51,22 +55,30 @@ ci-p4-flow: ## dprx_p4: synthesis, floorplan stage and its checks, early sign-of
 	$(MAKE) check-floorplan-planned check-floorplan-pixels-bad LEVEL=dprx_p4
 	signoff run signoff/dprx_p4.toml --early $(BUILD)/dprx_p4/flow/1_synth.v --out $(BUILD)/dprx_p4/signoff/early
 
-# Functional ECO 1 on both levels: the patch applied to a copy of the sources, lint, the
-# register unit bench, the flush bench and the core reset check, the testbench and the
-# sign-off's function checks on the patched RTL, then the ECO's synthesis and the early
-# sign-off of its constraints on that netlist
+# Functional ECO 1 on both levels: the patch applied to a copy of the sources (before the
+# parallel jobs, which share it), lint, the register unit bench, the flush bench and the
+# core reset check, the testbench and the sign-off's function checks on the patched RTL;
+# beside them the ECO's synthesis and the early sign-off of its constraints on that netlist
 define ci_eco
-	$(MAKE) eco-source LEVEL=$(1)
 	$(MAKE) lint regs-unit LEVEL=$(1)
 	$(MAKE) eco-checks LEVEL=$(1)
 	$(MAKE) test LEVEL=$(1)
 	signoff run signoff/$(1).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/$(1)/signoff/ci
+endef
+
+define ci_eco_early
 	$(MAKE) eco-synth LEVEL=$(1)
 	signoff run signoff/$(1).toml --early $(BUILD)/$(1)/eco/1_synth.v --out $(BUILD)/$(1)/signoff/early
 endef
 
-ci-eco-function: ## dprx_eco1: patch, lint, unit benches and checks, testbench, function checks and early sign-off
+ci-eco-function: ## dprx_eco1: lint, unit benches and checks, testbench and the sign-off's function checks
 	$(call ci_eco,dprx_eco1)
 
 ci-p4-eco-function: ## dprx_p4_eco1: the same at four pipes
 	$(call ci_eco,dprx_p4_eco1)
+
+ci-eco-early: ## dprx_eco1: synthesis of the patched RTL and the early sign-off on its netlist
+	$(call ci_eco_early,dprx_eco1)
+
+ci-p4-eco-early: ## dprx_p4_eco1: the same at four pipes
+	$(call ci_eco_early,dprx_p4_eco1)
