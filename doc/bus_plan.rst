@@ -211,26 +211,31 @@ no bus needs the upper layers, and the stock assignment stays.
 Functional ECO 1
 ----------------
 
-ECO 1 changes no long bus. It adds no station, keeps every bus's registers and their
-places, and the only wires it adds run inside the register unit and the core status
-unit, from the new registers and cones to their neighbours. The nearest bus is the
-configuration fan-out, whose registers are in the register unit beside the new cells,
-and the frame-start inputs from the repackers, which reuse the nets that already carry
-each pipe's frame start to the frame counters. Measured by ``make bus-slack`` on the
-final ECO databases of run r12 with their extracted parasitics, against the base's:
+ECO 1 adds no station and keeps every bus's registers and their places. The
+frame-start interrupt's wires run inside the register unit and the core status unit,
+and its frame-start inputs reuse the nets that already carry each pipe's frame start to
+the frame counters. The repair A1 gives each pipe's pixel-side configuration registers
+new next-state logic (a load whenever the unpacker is idle and the FIFO reads empty),
+so the configuration fan-out now ends in copied cones beside those registers. Measured
+by ``make bus-slack`` on the final ECO databases with their extracted parasitics,
+against the base's (``dprx_eco1`` from run r13 with the repairs, ``dprx_p4_eco1`` from
+run r12 with the frame-start patch alone):
 
 =======================  =====================  =====================  =====================  =====================
-bus                      ``dprx`` (r08)         ``dprx_eco1``          ``dprx_p4`` (r10)      ``dprx_p4_eco1``
+bus                      ``dprx`` (r08)         ``dprx_eco1`` (r13)    ``dprx_p4`` (r10)      ``dprx_p4_eco1`` r12
                          setup, hold SS / FF    setup, hold SS / FF    setup, hold SS / FF    setup, hold SS / FF
 =======================  =====================  =====================  =====================  =====================
-lane pins to front ends  +337.8, +33.1 / +5.8   +337.7, +33.1 / +5.7   +324.4, +33.9 / +5.3   +324.4, +33.9 / +5.3
+lane pins to front ends  +337.8, +33.1 / +5.8   +337.7, +33.5 / +5.7   +324.4, +33.9 / +5.3   +324.4, +33.9 / +5.3
 front ends to deskew     +177.7, +34.7 / +6.4   +177.7, +34.7 / +6.4   +169.0, +28.6 / +6.2   +169.1, +28.6 / +6.2
 deskew to FEC            +531.5, +31.8 / +10.0  +531.7, +31.8 / +10.0  +469.1, +29.7 / +7.6   +469.1, +29.7 / +7.6
 framer to pipes          +377.4, +24.6 / +6.5   +376.9, +24.8 / +6.8   +332.2, +12.9 / +6.1   +332.3, +13.8 / +6.4
-pixel outputs            +585.2, +94.2 / +44.0  +587.2, +94.2 / +44.0  +547.0, +88.8 / +38.9  +546.8, +89.0 / +39.1
-configuration fan-out    +415.7, +68.8 / +9.7   +414.0, +70.1 / +9.2   +424.2, +69.3 / +7.6   +424.2, +70.3 / +8.0
+pixel outputs            +585.2, +94.2 / +44.0  +579.9, +94.3 / +44.0  +547.0, +88.8 / +38.9  +546.8, +89.0 / +39.1
+configuration fan-out    +415.7, +68.8 / +9.7   +364.6, +70.5 / +9.4   +424.2, +69.3 / +7.6   +424.2, +70.3 / +8.0
 =======================  =====================  =====================  =====================  =====================
 
-Every bus keeps its slack within 2 ps, and the configuration fan-out keeps +414.0 and
-+424.2 ps at the slow corner. Its routed layers are those of the base apart from the
-few new nets among its forty worst paths.
+Every bus but one keeps its slack within 6 ps. The configuration fan-out of
+``dprx_eco1`` loses 51 ps of setup, to +364.6 ps at the slow corner, on its new path
+from ``u_regs/pipe_width[2]`` through the copied load logic to pipe 0's
+``pix_last_group[10]``. Its bound is one core period, and the registers change only
+while the pipe is disabled, so the margin stays wide. Its routed layers are those of
+the base apart from the new nets among its forty worst paths.

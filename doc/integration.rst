@@ -680,11 +680,13 @@ Functional ECO 1 (dprx_eco1, dprx_p4_eco1)
 ------------------------------------------
 
 Release 1.2 hands over ``dprx_eco1`` and ``dprx_p4_eco1``, the two blocks with the
-frame-start interrupt of functional ECO 1. They replace ``dprx`` and ``dprx_p4`` in the
-SoC one for one: the module names (``dprx``, ``dprx_p4``), ports, pins, pin order,
-outlines, supplies and clock pins are those of the base blocks, and only the register
-map and the timing views change. The figures of this section are from the ECO run
-(``runs/r12_eco1.rst``).
+frame-start interrupt of functional ECO 1 and the repairs of five faults of releases 1.0
+and 1.1. They replace ``dprx`` and ``dprx_p4`` in the SoC one for one: the module names
+(``dprx``, ``dprx_p4``), ports, pins, pin order, outlines, supplies and clock pins are
+those of the base blocks, and only the register map, a few behaviours and the timing
+views change. The figures of this section are from run r13 for ``dprx_eco1``
+(``runs/r13_eco1_repairs.rst``). ``dprx_p4_eco1`` has not been laid out with the repairs
+yet.
 
 What changes for the SoC
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -703,6 +705,17 @@ write strobe              byte 1 of ``axi_wstrb`` writes bits 15:8 of both regis
 ``irq``                   can now rise once per frame and pipe, when enabled, one
                           ``clk_axi`` edge after the bit is set; its timing arc is
                           unchanged in kind (a register output)
+pipe configuration        a disable of any length lets ``PIPE_SIZE`` and the bits per
+                          component change, and the enabling ``PIPE_CTRL`` write may
+                          carry the new depth (A1)
+core reset and AXI        a core-register access accepted on the first two ``clk_axi``
+                          edges after ``rst_core_n`` falls is answered at once; later
+                          ones wait for the end of the reset, with one response each
+                          (A2)
+counter clear             a ``FEC_CORRECTED`` or ``FEC_FAILED`` write keeps the count
+                          taken at its accepting edge (F1)
+flush and pixel reset     no second flush at the end of a flush (A3), and no overflow
+                          bit from ``rst_pix_n`` alone (A4)
 timing views              new Liberty, SDC and LEF files (below), with the clock pins'
                           insertion delays and every arc rewritten from the ECO's
                           final database
@@ -712,3 +725,17 @@ The bit comes ahead of ``pix_sof`` by the FIFO fill, up to 127 entries of the pr
 frame, so the firmware should treat it as a frame arriving at the pipe (frame pacing, a
 frame-rate monitor, the stream's start after an enable or an ACT). A change of
 ``PIPE_SIZE`` or of the bits per component still needs a disable (``interface.rst``).
+
+Timing views of ``dprx_eco1``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The LEF and the pin list of ``dprx_eco1`` are equal to those of ``dprx``, so the
+floorplan and the routing over the block do not change. The Liberty views are written
+again from the ECO's final database (run r13). In the slow view the AXI handshake
+outputs (``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_rvalid``,
+``axi_bvalid``) leave up to 15.1 ps later than in ``dprx``'s, ``axi_rdata[8]``,
+``axi_rdata[9]`` and ``pix_valid[0]`` up to 5.9 ps later, and every other output at most
+2.2 ps later (largest table value of each output). The block's worst output setup is
++426 ps at SS (``axi_rvalid``), so a SoC that met timing with ``dprx`` should still
+check those outputs against its own budget. ``dprx_p4_eco1``'s views are still those of run r12, for the
+frame-start patch alone.

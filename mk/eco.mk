@@ -165,16 +165,16 @@ $(BASE_TIMING)/timing/func/SS/sta.tsv: $(BASE_BUILD)/backend/6_final.key
 eco-slack-table: $(BASE_TIMING)/timing/func/SS/sta.tsv ## per-endpoint setup slack of axi_araddr to axi_rdata and the new event paths against the base
 	python3 scripts/eco_slack_table.py $(BASE_TIMING) $(LEVEL_BUILD)/signoff/full | tee $(LEVEL_BUILD)/signoff/slack_table.txt
 
-# The bad input is the ECO's own table with the read path of axi_rdata[9] made 50 ps slower.
+# The bad input is the ECO's own table with the read path of axi_rdata[0], the base's worst, made 50 ps slower.
 ECO_SLACK_BAD := $(LEVEL_BUILD)/checks/slack_bad
 
-eco-slack-table-bad: $(BASE_TIMING)/timing/func/SS/sta.tsv ## shows eco-slack-table failing with one read path 50 ps slower
+eco-slack-table-bad: $(BASE_TIMING)/timing/func/SS/sta.tsv ## shows eco-slack-table failing with the worst read path 50 ps slower
 	@mkdir -p $(ECO_SLACK_BAD)/timing/func/SS
-	@awk -F'\t' 'BEGIN {OFS = "\t"} $$1 == "slack" && $$2 == "max" && $$6 ~ /u_regs\/axi_rdata\[9\]/ && $$7 ~ /^axi_araddr/ \
+	@awk -F'\t' 'BEGIN {OFS = "\t"} $$1 == "slack" && $$2 == "max" && $$6 ~ /u_regs\/axi_rdata\[0\]/ && $$7 ~ /^axi_araddr/ \
 	  {$$5 = sprintf("%.6f", $$5 - 0.05)} {print}' $(LEVEL_BUILD)/signoff/full/timing/func/SS/sta.tsv \
 	  > $(ECO_SLACK_BAD)/timing/func/SS/sta.tsv
 	@python3 scripts/eco_slack_table.py $(BASE_TIMING) $(ECO_SLACK_BAD) > $(ECO_SLACK_BAD).txt; \
-	$(call expect_failure,eco-slack-table,a table with the read path of axi_rdata[9] 50 ps slower)
+	$(call expect_failure,eco-slack-table,a table with the read path of axi_rdata[0] 50 ps slower)
 
 # E1: after the ECO, the base level is up to date, with no database rewritten, and its
 # stage keys and final netlist are release 1.1's.

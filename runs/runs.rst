@@ -177,3 +177,27 @@ decided something has a record beside this table.
      - 65,943 and 85,007
      - 13,775 with macros (``dprx``, as 1.0); 11,479 + 5,716 macros (``dprx_p4``)
      - ``release_1.1.rst``
+   * - r12
+     - 770b973 (RTL 053be6a + ``eco/r12/eco1.patch``)
+     - 2 and 4
+     - functional ECO 1 (frame-start interrupt) on release 1.1's databases to GDS, SIGNOFF PASS for both ECO levels
+     - +35.6 (``dprx_eco1``), +29.0 (``dprx_p4_eco1``), sign-off, func SS
+     - 0
+     - +3.2 / +3.2 (both), func / shift FF
+     - 0
+     - 0 router markers; sign-off drc passes
+     - see record
+     - see record
+     - ``r12_eco1.rst``
+   * - r13
+     - a1348bb (RTL 053be6a + ``eco/eco1.patch``)
+     - 2
+     - functional ECO 1 with the five repairs on release 1.1's ``dprx`` database to GDS, SIGNOFF PASS (``dprx_eco1``); ``dprx_p4_eco1`` not built
+     - +34.4, sign-off, func SS
+     - 0
+     - +3.2 / +3.2, func / shift FF
+     - 0
+     - 0 router markers; sign-off drc passes
+     - 66,404 (791 added, 330 removed)
+     - 9,106 cells without macros (sign-off)
+     - ``r13_eco1_repairs.rst``

@@ -14,19 +14,19 @@ dprx,synth_cells,66632
 dprx,timed_endpoints,35273
 dprx,wire_length_um,378855
 dprx_eco1,bench_payload_bits_per_cycle,121.97
-dprx_eco1,cell_area_um2,9070.51
+dprx_eco1,cell_area_um2,9106.26
 dprx_eco1,core_area_um2,26534.8
 dprx_eco1,die_area_um2,29511
 dprx_eco1,excepted_endpoints,210
 dprx_eco1,exceptions,11
-dprx_eco1,hold_slack_ns,0.002465
+dprx_eco1,hold_slack_ns,0.002515
 dprx_eco1,max_delays_ns,0.8888
 dprx_eco1,period_ns,0.8888
-dprx_eco1,power_mw,138.979
-dprx_eco1,setup_slack_ns,0.035635
-dprx_eco1,synth_cells,65919
-dprx_eco1,timed_endpoints,35297
-dprx_eco1,wire_length_um,380480
+dprx_eco1,power_mw,139.057
+dprx_eco1,setup_slack_ns,0.03443
+dprx_eco1,synth_cells,67063
+dprx_eco1,timed_endpoints,35321
+dprx_eco1,wire_length_um,383353
 dprx_p4,bench_payload_bits_per_cycle,121.91
 dprx_p4,cell_area_um2,11478.9
 dprx_p4,core_area_um2,33756.5
