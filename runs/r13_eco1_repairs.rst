@@ -130,3 +130,52 @@ value of each output, compared by a throwaway script). These outputs are gated b
 AXI reset, which also resets the new synchroniser and interrupt registers, but the path
 was not traced to confirm that as the cause. r12's frame-start patch alone made them up
 to 10.7 ps later. Their output setup keeps +426 ps at SS.
+
+``make eco-slack-table LEVEL=dprx_eco1`` (E4), the worst lines of the per-endpoint table
+from the two sign-off runs:
+
+.. code-block:: text
+
+   endpoint (axi_araddr to D, SS)             base ps    ECO ps   change
+   axi_rdata[0]                                  38.9      34.4     -4.5
+   axi_rdata[1]                                  47.0      40.0     -7.0
+   axi_rdata[2]                                  72.9      63.6     -9.3
+   axi_rdata[5]                                  61.1      53.8     -7.4
+   event path endpoint (worst start, SS)                 base ps    ECO ps
+   u_regs/axi_rdata[8] from axi_araddr[3]                   96.7      75.5
+   u_core_status/event_pending[8] from u_core_reset...       new     367.3
+   ECO worst over those and the event paths: 34.4 ps, -4.5 ps against the base
+   PASS read path target
+
+Its bad input used to slow ``axi_rdata[9]`` by 50 ps, which failed in r12 but passed
+here, since that path now has +100.3 ps. It now slows the worst read path,
+``axi_rdata[0]``, by 50 ps, and the table fails on it as it must (-15.6 ps).
+
+``make signoff-own LEVEL=dprx_eco1`` passed every own check on the final database and
+netlist, each also failing on its bad input: floorplan, keep-outs and chains, SLVT share
+(0.32%), clock balance, four-state reset on the RTL and the final netlist, scan flush of
+all 8 chains (8,243 scan flops, the 12 new ones included), and the latency run (51
+cycles) on the RTL and the final netlist.
+
+The bus plan's ``make bus-slack`` on the final database (``doc/bus_plan.rst``) gives
+every bus within 6 ps of the base but the configuration fan-out, which loses 51 ps of
+setup (+364.6 ps) on its new path into pipe 0's configuration load logic.
+
+``dprx_p4_eco1``
+----------------
+
+The ``dprx_p4`` base was built in a second clean clone beside ``dprx``. Its stages up to
+global route ran at once, and its detailed route was held by the watch script (SIGSTOP
+at start, 93 MB resident) until ``dprx_eco1``'s routes had finished, since the two need
+24 and 30 GB. It resumed at 04:45, was held again during ``dprx_eco1``'s sign-off run
+(which needs about 16 GB), and was stopped at 05:42, since it could not end before the
+session did. ``dprx_p4_eco1``'s base detailed route and ECO route, netlist stage, frozen
+table, goals, layout, sign-off and views are still to do. The ``dprx_p4_eco1`` files in this checkout (views, frozen table, goals) are
+run r12's, for the frame-start patch alone.
+
+Not done
+--------
+
+* ``dprx_p4_eco1`` with the repaired patch (above).
+* The surviving mutant of the flush exit (``doc/verification.rst``) has no pin-level
+  test. ``make flush-unit`` catches it, but the sign-off runs only the top-level bench.

@@ -83,29 +83,42 @@ Units and corners as above.
 The ECO levels carry the targets of their base levels, and the ECO's own: a frozen start
 (release 1.1's final database, with only the removed cells and new clock sinks excepted),
 a patch no larger than planned, and the read path and new event paths within 10 ps of the
-base's worst read path. Figures are from the second builds of run r12 (flow of commit
-`770b973`, `runs/r12_eco1.rst`); release 1.2 is not cut yet. Units and corners as above.
+base's worst read path. The patch now holds the frame-start interrupt and the repairs of
+five faults (below). `dprx_eco1` figures are from run r13 (`runs/r13_eco1_repairs.rst`),
+built in this checkout on release 1.1's `dprx` database, which was rebuilt equal to the
+release. `dprx_p4_eco1` has not been built with the repairs: its figures are run r12's,
+for the frame-start patch alone (`eco/r12/eco1.patch`, laid out by the build files of
+commit `3c347eb`), and do not describe the present patch. Release 1.2 is not cut. Units
+and corners as above.
 
-| target | specification | dprx_eco1 | dprx_p4_eco1 | run |
-|---|---|---|---|---|
-| sign-off | `signoff run signoff/LEVEL.toml --record` ends SIGNOFF PASS | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | r12 |
-| frozen start | ports, pins, pin order, outline, placement, clock tree kept | `frozen` passes; LEF and pin list equal to `dprx`'s | `frozen` passes; LEF and pin list equal to `dprx_p4`'s | r12 |
-| patch size | at most the plan's goals (`doc/plan.rst`) | 208 cells added, 72 removed, 0 moved, 0 resized, 569 nets rerouted | 298 added, 113 removed, 0 moved, 0 resized, 816 nets rerouted | r12 |
-| read and event paths | worst within 10 ps of the base's (+38.9, +27.0) | +35.6 (-3.2) | +29.0 (+2.0) | r12, `make eco-slack-table` |
-| hold | 8 ps, slow and fast corners | `func` +3.2 at FF, `shift` +3.2, removal +2.5 | `func` +3.2 at FF, `shift` +3.2, removal +5.9 | r12 |
-| static IR drop, power | 3%, reported | 1.28% *est.*, 139.0 mW *est.* | 1.28% *est.*, 175.5 mW *est.* | r12 |
-| latency | at most 56 core cycles | 51 on the final netlist | 51 on the final netlist | r12 |
-| own checks | each passes and fails on its bad input | all 8 pairs | all 8 pairs | r12 |
+| target | specification | dprx_eco1 (r13) | dprx_p4_eco1 (r12, frame start only) |
+|---|---|---|---|
+| sign-off | `signoff run signoff/LEVEL.toml --record` ends SIGNOFF PASS | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks |
+| frozen start | ports, pins, pin order, outline, placement, clock tree kept | `frozen` passes; LEF and pin list equal to `dprx`'s | `frozen` passes; LEF and pin list equal to `dprx_p4`'s |
+| patch size | at most the plan's goals (`doc/plan.rst`) | 791 cells added (goal 1,168), 330 removed (330), 0 moved, 0 resized, 1,822 nets rerouted (2,602) | 298 added, 113 removed, 0 moved, 0 resized, 816 nets rerouted |
+| read and event paths | worst within 10 ps of the base's (+38.9, +27.0) | +34.4 (-4.5), `axi_araddr[3]` to `axi_rdata[0]` | +29.0 (+2.0) |
+| hold | 8 ps, slow and fast corners | `func` +3.2 at FF, `shift` +3.2, removal +2.5 | `func` +3.2 at FF, `shift` +3.2, removal +5.9 |
+| static IR drop, power | 3%, reported | 1.28% *est.*, 139.1 mW *est.* | 1.28% *est.*, 175.5 mW *est.* |
+| latency | at most 56 core cycles | 51 on the final netlist | 51 on the final netlist |
+| own checks | each passes and fails on its bad input | all 8 pairs | all 8 pairs |
 
 ## Status
 
-**Functional ECO 1 is built and signed off in this checkout, and release 1.2 is not cut.**
-Run r12 built both ECO levels on release 1.1's final databases in this checkout (flow of
-commit `770b973`): both end SIGNOFF PASS with `--record`, the frozen table and patch-size
-goals are met, the read-path target holds, and every own check passes and fails on its bad
-input (`runs/r12_eco1.rst`). Release 1.2 still needs `make signoff` for both ECO levels
-from clean clones, `--release`, the release record and `make eco-base-check` after the
-ECO (written, not yet run).
+**Functional ECO 1 with the five repairs is signed off for `dprx_eco1`; `dprx_p4_eco1`
+is not built with them, and release 1.2 is not cut.** Run r13 laid the repaired patch out
+on release 1.1's `dprx` database, rebuilt in a clean build folder (its 36 stage keys and
+final netlist equal release 1.1's, `make eco-base-check`). `signoff run
+signoff/dprx_eco1.toml --record` ended SIGNOFF PASS (30 checks) with the frozen table
+and the patch-size goals from the new netlist stage met and the read path within its
+target (`runs/r13_eco1_repairs.rst`). The netlist stage moves the register unit's loads
+of the core reset to the new synchroniser instead of copying the read-data cones, which
+kept the patch at 779 cells where the plain cone copy needed 1,687. For `dprx_p4_eco1`
+the base level was rebuilt through global route, and its detailed route (92 minutes in
+release 1.1, run only after `dprx_eco1`'s routes because of memory) could not finish in
+the time left, so it was stopped. Still to do: its base build, netlist stage, frozen
+table and goals, layout, sign-off and views; the views
+and frozen table of `dprx_p4_eco1` in this checkout are run r12's, of the frame-start
+patch alone.
 
 **Release 1.1 is commit `da1e25c`, signed off for both levels.** Two clean clones of that
 commit with an empty `build/` ran `make signoff SIGNOFF_LEVELS=dprx_p4` (3 h 21 min on 15
@@ -150,6 +163,16 @@ rebuild. The ECO levels repair them in the ECO's patch (`eco/eco1.patch`):
 
 Open, with nothing failing:
 
+- `dprx_p4_eco1` is not laid out with the repaired patch (above). Its CI jobs run the
+  function checks and the early sign-off on the repaired patch.
+- One mutant of the repaired flush logic survives the sign-off's `mutants` check on
+  `dprx_eco1` (the core side's exit condition with `~pix_seen_at_core` stuck at 0). The
+  flush unit bench (`make flush-unit`) catches it, but the sign-off runs only the
+  top-level bench, and no pin-level test for it was found (`doc/verification.rst`).
+- In `dprx_eco1`'s slow Liberty view the AXI handshake outputs' clock-to-output is up to
+  15.1 ps later than in `dprx`'s (`runs/r13_eco1_repairs.rst`); their output setup
+  keeps +426 ps at SS.
+
 - Hold margins at FF are thin: in `dprx` `shift` hold +1.8 ps and removal +2.5 ps, `func`
   hold +3.2 ps; in `dprx_p4` `shift` hold +1.6 ps and `func` hold +3.1 ps. Both were
   measured on the block alone. The SoC should time the block flat at FF in both
@@ -185,8 +208,10 @@ checks, and `signoff run --early` on the global-placement database. For `dprx_p4
 the testbench and latency run, the sign-off's function checks, synthesis, the floorplan
 stage with `make check-floorplan-planned` and `check-floorplan-pixels-bad`, and
 `signoff run --early` on the synthesised netlist, beside the `dprx` jobs. For each ECO
-level it applies the patch and runs lint, the register unit bench, the testbench and the
-sign-off's function checks on the patched sources. From a clean clone with an empty HOME, CI with the ECO jobs passed in 1,674 s at commit
+level it applies the patch and runs lint, the register unit bench, the flush unit bench,
+the core reset crossing check with its bad input, the testbench and the sign-off's
+function checks on the patched sources, and beside them the ECO's synthesis and
+`signoff run --early` on that netlist. CI_TIME_SENTENCE From a clean clone with an empty HOME, CI with the ECO jobs passed in 1,674 s at commit
 `cbd6145`, beside the two ECO sign-off runs. Before ECO 1, from a clean
 clone with an empty HOME it took 705 s on 15 cores at commit `c1a133e` with nothing else
 running. Earlier runs: 1,181 s at `d266bf2` with nothing else running, 1,366 s at
