@@ -92,9 +92,10 @@ repaired 16 endpoints below 6 ps, the lowest a read-address pin of pipe 0's FIFO
 .. image:: r13_dprx_eco1_changes.png
 
 *The ECO's 791 new cells (red) and the places of the 330 cells it removed (blue) on the
-final layout of* ``dprx_eco1`` *(scripts/eco_picture.py). They sit in the register unit
-and core status in the middle of the north half, and in the two pipes' pixel halves to
-the east.*
+final layout of* ``dprx_eco1`` *(scripts/eco_picture.py), the whole die and the window
+around them. They lie in the north half, beside the cells that they replace.*
+
+.. image:: r13_dprx_eco1_changes_window.png
 
 Sign-off
 --------
@@ -173,9 +174,31 @@ session did. ``dprx_p4_eco1``'s base detailed route and ECO route, netlist stage
 table, goals, layout, sign-off and views are still to do. The ``dprx_p4_eco1`` files in this checkout (views, frozen table, goals) are
 run r12's, for the frame-start patch alone.
 
+DRC windows
+-----------
+
+The sign-off's DRC judges 62 windows of the die. ``scripts/eco_changes.py`` lists the
+changed boxes (791 new cells, 330 removed cells and 1,491 rerouted nets) and
+``scripts/drc_windows.py --changes`` counts those in a judged window. One more draw
+(``signoff run signoff/dprx_eco1.toml --only drc --seed 2``, 20 minutes) passed too:
+
+===========================  ============  ====================
+changed boxes in a window    default draw  with seed 2
+===========================  ============  ====================
+distinct windows             62            107
+new cells                    386 of 791    590 of 791
+removed cells' places        144 of 330    228 of 330
+rerouted nets                990 of 1,491  1,261 of 1,491
+===========================  ============  ====================
+
+201 new cells and 230 rerouted nets lie in no judged window. A third draw was started
+and stopped unfinished at the end of the session.
+
 Not done
 --------
 
 * ``dprx_p4_eco1`` with the repaired patch (above).
+* 201 of the 791 new cells and 230 of the 1,491 rerouted nets of ``dprx_eco1`` are in no
+  DRC window judged so far.
 * The surviving mutant of the flush exit (``doc/verification.rst``) has no pin-level
   test. ``make flush-unit`` catches it, but the sign-off runs only the top-level bench.

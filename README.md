@@ -169,6 +169,9 @@ Open, with nothing failing:
   `dprx_eco1` (the core side's exit condition with `~pix_seen_at_core` stuck at 0). The
   flush unit bench (`make flush-unit`) catches it, but the sign-off runs only the
   top-level bench, and no pin-level test for it was found (`doc/verification.rst`).
+- On `dprx_eco1` two DRC draws (the sign-off's and seed 2) judge 107 windows, which hold
+  590 of the 791 new cells and 1,261 of the 1,491 rerouted nets; the rest are not judged
+  (`runs/r13_eco1_repairs.rst`).
 - In `dprx_eco1`'s slow Liberty view the AXI handshake outputs' clock-to-output is up to
   15.1 ps later than in `dprx`'s (`runs/r13_eco1_repairs.rst`); their output setup
   keeps +426 ps at SS.
@@ -232,6 +235,7 @@ alone at `c59b275`, beside the release run of 1.0.
 | `make bus-slack BUS_DB=... BUS_SPEF=...` | worst setup and hold slack and routed layers of each long bus |
 | `make eco-source`, `make eco-synth` (ECO levels) | the patched copy of the sources, and its synthesis with the base level's settings |
 | `make eco-netlist eco-place eco-repair eco-route eco-hold finish` (ECO levels) | the ECO stages on a copy of the base's final database: cones copied and swept, new cells legalised and sized, incremental route, hold sessions, second route, fill and GDS |
+| `make eco-checks` (ECO levels) | the flush unit bench with skewed synchroniser samples (`make flush-unit`) and the structural check that the register unit takes the core reset through its own `clk_axi` synchroniser (`make core-reset-check`, with its bad input) |
 | `make eco-slack-table`, `make eco-base-check`, `make eco-frozen-table` (ECO levels) | the read and event path table against the base, the base level shown unchanged and equal to release 1.1, the sign-off's frozen table from the netlist stage's lists (each with a `-bad` target where it is a check) |
 | `make signoff` | every level, one after the other, from a clean checkout to GDS, the views, the full sign-off run and the own checks (`SIGNOFF_LEVELS=dprx_p4` picks one). In the release run of 1.1, `dprx` took 1 h 53 min (detailed route 56 minutes, 23 GiB) and `dprx_p4` 3 h 21 min (detailed route 92 minutes, 30 GiB); they cannot route at once on 48 GB |
 
