@@ -214,7 +214,11 @@ stage with `make check-floorplan-planned` and `check-floorplan-pixels-bad`, and
 level it applies the patch and runs lint, the register unit bench, the flush unit bench,
 the core reset crossing check with its bad input, the testbench and the sign-off's
 function checks on the patched sources, and beside them the ECO's synthesis and
-`signoff run --early` on that netlist. CI_TIME_SENTENCE From a clean clone with an empty HOME, CI with the ECO jobs passed in 1,674 s at commit
+`signoff run --early` on that netlist. With these jobs, CI from a clean clone with an
+empty HOME passed in 2,604 s at commit `6a5c796`, while DRC and own-check runs and, for
+its first 18 minutes, a detailed route shared the machine, and in 2,247 s at `27f8a5c`
+(the early sign-off inside the function jobs) beside an ECO route. It has not been timed
+on a quiet machine since. Before the early sign-off, CI with the ECO jobs passed in 1,674 s at commit
 `cbd6145`, beside the two ECO sign-off runs. Before ECO 1, from a clean
 clone with an empty HOME it took 705 s on 15 cores at commit `c1a133e` with nothing else
 running. Earlier runs: 1,181 s at `d266bf2` with nothing else running, 1,366 s at
