@@ -165,10 +165,10 @@ Open, with nothing failing:
 
 - `dprx_p4_eco1` is not laid out with the repaired patch (above). Its CI jobs run the
   function checks and the early sign-off on the repaired patch.
-- One mutant of the repaired flush logic survives the sign-off's `mutants` check on
-  `dprx_eco1` (the core side's exit condition with `~pix_seen_at_core` stuck at 0). The
-  flush unit bench (`make flush-unit`) catches it, but the sign-off runs only the
-  top-level bench, and no pin-level test for it was found (`doc/verification.rst`).
+- The `disable` case catches the flush-exit mutant (the core side's exit condition with
+  `~pix_seen_at_core` stuck at 0) only through a `clk_pix` locked to `clk_axi`, which
+  models a synchroniser that resolves late, and only while the flush keeps the timing
+  that its generator assumes (`doc/verification.rst`, Flush exit at 01).
 - On `dprx_eco1` two DRC draws (the sign-off's and seed 2) judge 107 windows, which hold
   590 of the 791 new cells and 1,261 of the 1,491 rerouted nets; the rest are not judged
   (`runs/r13_eco1_repairs.rst`).
