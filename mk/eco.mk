@@ -11,7 +11,9 @@ ECO_START := $(BASE_BUILD)/backend/6_final.odb
 ECO_START_SPEF := $(BASE_BUILD)/backend/5_4_clean.spef
 ECO_SOURCE_TREES := rtl model tb tests designs constraints
 ECO_THREADS := 4
-ECO_ROUTE_THREADS := 8
+# The four-pipe level routes at 14 threads to shorten its two ECO routes.
+# Each level keeps its own count, since the router's result depends on it.
+ECO_ROUTE_THREADS := $(if $(filter dprx_p4_eco1,$(LEVEL_NAME)),14,8)
 
 .PHONY: eco-source eco-synth eco-netlist eco-place eco-repair eco-route eco-hold eco-final eco-check-floorplan \
 	eco-slack-table eco-base-check eco-base-check-bad eco-frozen-table FORCE
