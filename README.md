@@ -214,7 +214,12 @@ stage with `make check-floorplan-planned` and `check-floorplan-pixels-bad`, and
 level it applies the patch and runs lint, the register unit bench, the flush unit bench,
 the core reset crossing check with its bad input, the testbench and the sign-off's
 function checks on the patched sources, and beside them the ECO's synthesis and
-`signoff run --early` on that netlist. With these jobs, CI from a clean clone with an
+`signoff run --early` on that netlist. At `eb4b709`, CI from a clean clone with an empty
+HOME failed after 2,325 s, beside a detailed route of `dprx_p4`, because the sign-off
+command could not start one bench run of `dprx_eco1`'s mutants check (`prlimit: failed to
+execute .../test=lock,cases=cases.sh: Text file busy`). Every other job passed. The
+error comes from the command's own launcher, not from a verdict on the design, and CI
+fails on it as on any check that cannot run. With these jobs, CI from a clean clone with an
 empty HOME passed in 2,604 s at commit `6a5c796`, while DRC and own-check runs and, for
 its first 18 minutes, a detailed route shared the machine, and in 2,247 s at `27f8a5c`
 (the early sign-off inside the function jobs) beside an ECO route. It has not been timed
