@@ -814,32 +814,32 @@ Patch size
 ~~~~~~~~~~
 
 The netlist stage gives the patch's planned size. The sign-off's ``frozen`` check gives
-the built size, in the run record. The figures are those of run r13 for ``dprx_eco1``.
-The netlist stage of ``dprx_p4_eco1`` has not run on the repaired patch yet, so its goals
-are still those of run r12's frame-start patch.
+the built size, in the run record. The figures are those of run r13 for ``dprx_eco1``
+and of run r14 for ``dprx_p4_eco1``.
 
-======================================  ===============
-figure                                  ``dprx_eco1``
-======================================  ===============
-endpoints whose next state changes      119 (12 new)
-gates copied from the new synthesis     653
-new registers                           12
-buffers between start nets and new      114
+======================================  ===============  ==================
+figure                                  ``dprx_eco1``    ``dprx_p4_eco1``
+======================================  ===============  ==================
+endpoints whose next state changes      119 (12 new)     219 (18 new)
+gates copied from the new synthesis     653              1,170
+new registers                           12               18
+buffers between start nets and new      114              205
 inputs
-loads moved to a new net                4
-cells added by the netlist stage        779
-start cells removed by the sweep        330
-nets touched by the netlist stage       1,301
-======================================  ===============
+loads moved to a new net                4                6
+cells added by the netlist stage        779              1,393
+start cells removed by the sweep        330              657
+nets touched by the netlist stage       1,301            2,254
+======================================  ===============  ==================
 
 Most of the patch is the repairs. Each pipe's configuration registers (26 bits) and read
 pointers (16 bits) get new next-state logic, and synthesis of the patched unpacker
 restructures the pointer and read-enable logic, so little of the old logic can be reused
 there. The counters of ``u_core_status`` keep their adders, but the clear now loads a sum.
 The register unit's read-data cones read the core reset, so they would all change with
-A2. Instead, the netlist stage moves the register unit's four loads of the core reset net
-to the new synchroniser's output and compares the two nets as one leaf, which leaves the
-read-data cones in place (without it the stage added 1,687 cells and removed 1,217).
+A2. Instead, the netlist stage moves the register unit's loads of the core reset net (four,
+or six at four pipes) to the new synchroniser's output and compares the two nets as one
+leaf, which leaves the read-data cones in place (without it the stage added 1,687 cells
+and removed 1,217 at two pipes).
 
 The copied cones carry logic of their own, and start nets that feed two or more new
 inputs feed them through one new buffer. Without that buffer the first build of run

@@ -233,7 +233,11 @@ def main(old_path, new_path, final_path, plan_path, report_path):
     new = Netlist(new_path)
     final = Netlist(final_path)
     report = []
-    for old_net, new_net, _ in REWIRED:
+
+    # At four pipes the core sits in u_dprx, so the rewired names take the wrapper's path
+    top = next((path for path in ("", "u_dprx/") if path + REWIRED[0][0] in old.driver), "")
+    rewired = [(top + old_net, top + new_net, top + unit) for old_net, new_net, unit in REWIRED]
+    for old_net, new_net, _ in rewired:
         for netlist, net in ((old, old_net), (new, old_net), (new, new_net)):
             if net not in netlist.driver:
                 sys.exit(f"rewired net {net} is not in a synthesised netlist")
@@ -304,7 +308,7 @@ def main(old_path, new_path, final_path, plan_path, report_path):
     unused_outputs = []
     reused = 0
     pending = [through_buffers(new_ends[key]) for key in changed]
-    pending += [through_buffers(new_net) for _, new_net, _ in REWIRED]
+    pending += [through_buffers(new_net) for _, new_net, _ in rewired]
     while pending:
         net = pending.pop()
         if net in mapped:
@@ -506,7 +510,7 @@ def main(old_path, new_path, final_path, plan_path, report_path):
             edits.append(("connect", final_registers[inst], pin, target))
     for name in removed_registers:
         edits.append(("remove", final_registers[name]))
-    for old_net, new_net, unit in REWIRED:
+    for old_net, new_net, unit in rewired:
         moved = [(inst, pin) for inst, pin in old.loads.get(old_net, []) if inst.startswith(unit)]
         for inst, pin in moved:
             if final.pins.get(inst, {}).get(pin) is None:

@@ -99,16 +99,16 @@ built = "build/dprx_p4_eco1/backend/views/dprx_p4_shift.sdc"
 committed = "views/dprx_p4_eco1_pins.csv"
 built = "build/dprx_p4_eco1/backend/views/dprx_p4_pins.csv"
 
-# Patch size against the plan (doc/plan.rst, Patch size): the netlist stage adds 275 cells
-# and sweeps 113, and touches 493 nets. Repair and hold buffers may add half as many
+# Patch size against the plan (doc/plan.rst, Patch size): the netlist stage adds 1,393 cells
+# and sweeps 657, and touches 2,254 nets. Repair and hold buffers may add half as many
 # again, and the router may take up as many neighbours as there are touched nets.
 [[goal]]
 figure = "cells_added"
-max = 412
+max = 2089
 
 [[goal]]
 figure = "cells_removed"
-max = 113
+max = 657
 
 [[goal]]
 figure = "cells_moved"
@@ -120,4 +120,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 986
+max = 4508
