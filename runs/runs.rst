@@ -201,3 +201,15 @@ decided something has a record beside this table.
      - 66,404 (791 added, 330 removed)
      - 9,106 cells without macros (sign-off)
      - ``r13_eco1_repairs.rst``
+   * - r14
+     - ddc17c8 (RTL 053be6a + ``eco/eco1.patch``)
+     - 4
+     - ECO netlist stage of ``dprx_p4_eco1`` (base rebuilt); layout not run
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1,393 added, 657 removed
+     - n/a
+     - ``r14_p4_eco1_repairs.rst``

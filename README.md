@@ -86,10 +86,11 @@ a patch no larger than planned, and the read path and new event paths within 10 
 base's worst read path. The patch now holds the frame-start interrupt and the repairs of
 five faults (below). `dprx_eco1` figures are from run r13 (`runs/r13_eco1_repairs.rst`),
 built in this checkout on release 1.1's `dprx` database, which was rebuilt equal to the
-release. `dprx_p4_eco1` has not been built with the repairs: its figures are run r12's,
+release. `dprx_p4_eco1` is not laid out with the repairs yet: its figures are run r12's,
 for the frame-start patch alone (`eco/r12/eco1.patch`, laid out by the build files of
-commit `3c347eb`), and do not describe the present patch. Release 1.2 is not cut. Units
-and corners as above.
+commit `3c347eb`), and do not describe the present patch, whose netlist stage, frozen
+table and goals for that level are run r14's (`runs/r14_p4_eco1_repairs.rst`). Release
+1.2 is not cut. Units and corners as above.
 
 | target | specification | dprx_eco1 (r13) | dprx_p4_eco1 (r12, frame start only) |
 |---|---|---|---|
@@ -112,13 +113,16 @@ signoff/dprx_eco1.toml --record` ended SIGNOFF PASS (30 checks) with the frozen 
 and the patch-size goals from the new netlist stage met and the read path within its
 target (`runs/r13_eco1_repairs.rst`). The netlist stage moves the register unit's loads
 of the core reset to the new synchroniser instead of copying the read-data cones, which
-kept the patch at 779 cells where the plain cone copy needed 1,687. For `dprx_p4_eco1`
-the base level was rebuilt through global route, and its detailed route (92 minutes in
-release 1.1, run only after `dprx_eco1`'s routes because of memory) could not finish in
-the time left, so it was stopped. Still to do: its base build, netlist stage, frozen
-table and goals, layout, sign-off and views; the views
-and frozen table of `dprx_p4_eco1` in this checkout are run r12's, of the frame-start
-patch alone.
+kept the patch at 779 cells where the plain cone copy needed 1,687. Since r13 the patch's
+`disable` case has five more steps, which catch the flush-exit mutant; on `dprx_eco1`
+the sign-off's `lock`, `design`, `bench`, `coverage`, `mutants` and `gatesim` checks were
+run again with it and passed (run r14). For `dprx_p4_eco1`
+the base level was rebuilt equal to release 1.1 in run r14 (the same router markers at
+every iteration), and the netlist stage ran on the repaired patch: 1,393 cells added, 657
+removed and 2,254 nets touched, with the sign-off's `equiv` passing on its database. The
+frozen table and the goals are set from it. Its ECO routes, hold sessions, sign-off and
+views are still to do, so the committed `dprx_p4_eco1` views are run r12's, of the
+frame-start patch alone.
 
 **Release 1.1 is commit `da1e25c`, signed off for both levels.** Two clean clones of that
 commit with an empty `build/` ran `make signoff SIGNOFF_LEVELS=dprx_p4` (3 h 21 min on 15
@@ -169,9 +173,9 @@ Open, with nothing failing:
   `~pix_seen_at_core` stuck at 0) only through a `clk_pix` locked to `clk_axi`, which
   models a synchroniser that resolves late, and only while the flush keeps the timing
   that its generator assumes (`doc/verification.rst`, Flush exit at 01).
-- On `dprx_eco1` two DRC draws (the sign-off's and seed 2) judge 107 windows, which hold
-  590 of the 791 new cells and 1,261 of the 1,491 rerouted nets; the rest are not judged
-  (`runs/r13_eco1_repairs.rst`).
+- On `dprx_eco1` eight DRC draws (the sign-off's and seeds 2 to 8, all passed) judge 205
+  windows, which hold 785 of the 791 new cells and 1,477 of the 1,491 rerouted nets; the
+  rest, in two spots, are not judged (`runs/r14_p4_eco1_repairs.rst`).
 - In `dprx_eco1`'s slow Liberty view the AXI handshake outputs' clock-to-output is up to
   15.1 ps later than in `dprx`'s (`runs/r13_eco1_repairs.rst`); their output setup
   keeps +426 ps at SS.
@@ -219,7 +223,8 @@ HOME failed after 2,325 s, beside a detailed route of `dprx_p4`, because the sig
 command could not start one bench run of `dprx_eco1`'s mutants check (`prlimit: failed to
 execute .../test=lock,cases=cases.sh: Text file busy`). Every other job passed. The
 error comes from the command's own launcher, not from a verdict on the design, and CI
-fails on it as on any check that cannot run. With these jobs, CI from a clean clone with an
+fails on it as on any check that cannot run. Run again at `d06b42c`, beside an ECO route,
+CI passed in 2,260 s. With these jobs, CI from a clean clone with an
 empty HOME passed in 2,604 s at commit `6a5c796`, while DRC and own-check runs and, for
 its first 18 minutes, a detailed route shared the machine, and in 2,247 s at `27f8a5c`
 (the early sign-off inside the function jobs) beside an ECO route. It has not been timed
