@@ -165,9 +165,9 @@ testbench covers each case):
        opens with ``pix_sof``. The VC tables and the pipe configuration are kept.
      - Accesses to core-domain registers wait with their ready or valid output low until
        the core is out of reset. The register unit sees the reset through a two-flop
-       synchroniser on ``clk_axi``, so an access accepted on the first two ``clk_axi``
-       edges after the fall (three if it falls close to an edge) is answered at once.
-       Other registers answer as usual.
+       synchroniser on ``clk_axi``, so a read accepted on the first two ``clk_axi``
+       edges after the fall (three if it falls close to an edge), or a write accepted
+       on the first three (four), is answered at once. Other registers answer as usual.
    * - ``rst_pix_n``
      - Not affected.
      - Every pixel output is low during the reset, from the third pixel clock after it
@@ -708,10 +708,11 @@ write strobe              byte 1 of ``axi_wstrb`` writes bits 15:8 of both regis
 pipe configuration        a disable of any length lets ``PIPE_SIZE`` and the bits per
                           component change, and the enabling ``PIPE_CTRL`` write may
                           carry the new depth (A1)
-core reset and AXI        a core-register access accepted on the first two ``clk_axi``
-                          edges after ``rst_core_n`` falls is answered at once; later
-                          ones wait for the end of the reset, with one response each
-                          (A2)
+core reset and AXI        a core-register read accepted on the first two ``clk_axi``
+                          edges after ``rst_core_n`` falls, or a write accepted on the
+                          first three, is answered at once (one edge more each if the
+                          pin falls close to an edge); later ones wait for the end of
+                          the reset, with one response each (A2)
 counter clear             a ``FEC_CORRECTED`` or ``FEC_FAILED`` write keeps the count
                           taken at its accepting edge (F1)
 flush and pixel reset     no second flush at the end of a flush (A3), and no overflow

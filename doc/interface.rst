@@ -101,10 +101,12 @@ output low.
 
 An access to a core-domain register (marked *core* below) waits, with its ready or
 valid output low, while the core is in reset, and completes once it is out. The
-register unit sees the core reset through a two-flop synchroniser on ``clk_axi``. An
-access accepted on the first two ``clk_axi`` edges after ``rst_core_n`` falls (three if
-the pin falls close to an edge) is answered at once, with what the core registers hold
-at that edge, and a later one waits. Waiting accesses complete from the second
+register unit sees the core reset through a two-flop synchroniser on ``clk_axi``. A read
+accepted on the first two ``clk_axi`` edges after ``rst_core_n`` falls (three if the pin
+falls close to an edge), or a write accepted on the first three (four), is answered at
+once, with what the core registers hold at that edge, and a later one waits. A write
+takes one edge more because its ready outputs are registered: they are decided on the
+edge before the one that accepts the write. Waiting accesses complete from the second
 ``clk_axi`` edge after the core's own synchroniser has released. During ``rst_axi_n``,
 and for two ``clk_axi`` cycles after it, the register unit counts the core as in reset.
 
