@@ -218,24 +218,26 @@ the frame counters. The repair A1 gives each pipe's pixel-side configuration reg
 new next-state logic (a load whenever the unpacker is idle and the FIFO reads empty),
 so the configuration fan-out now ends in copied cones beside those registers. Measured
 by ``make bus-slack`` on the final ECO databases with their extracted parasitics,
-against the base's (``dprx_eco1`` from run r13 with the repairs, ``dprx_p4_eco1`` from
-run r12 with the frame-start patch alone):
+against the base's (``dprx_eco1`` from run r13, ``dprx_p4_eco1`` from run r15, both
+with the repairs):
 
 =======================  =====================  =====================  =====================  =====================
-bus                      ``dprx`` (r08)         ``dprx_eco1`` (r13)    ``dprx_p4`` (r10)      ``dprx_p4_eco1`` r12
+bus                      ``dprx`` (r08)         ``dprx_eco1`` (r13)    ``dprx_p4`` (r10)      ``dprx_p4_eco1`` r15
                          setup, hold SS / FF    setup, hold SS / FF    setup, hold SS / FF    setup, hold SS / FF
 =======================  =====================  =====================  =====================  =====================
 lane pins to front ends  +337.8, +33.1 / +5.8   +337.7, +33.5 / +5.7   +324.4, +33.9 / +5.3   +324.4, +33.9 / +5.3
-front ends to deskew     +177.7, +34.7 / +6.4   +177.7, +34.7 / +6.4   +169.0, +28.6 / +6.2   +169.1, +28.6 / +6.2
+front ends to deskew     +177.7, +34.7 / +6.4   +177.7, +34.7 / +6.4   +169.0, +28.6 / +6.2   +169.0, +28.6 / +6.2
 deskew to FEC            +531.5, +31.8 / +10.0  +531.7, +31.8 / +10.0  +469.1, +29.7 / +7.6   +469.1, +29.7 / +7.6
-framer to pipes          +377.4, +24.6 / +6.5   +376.9, +24.8 / +6.8   +332.2, +12.9 / +6.1   +332.3, +13.8 / +6.4
-pixel outputs            +585.2, +94.2 / +44.0  +579.9, +94.3 / +44.0  +547.0, +88.8 / +38.9  +546.8, +89.0 / +39.1
-configuration fan-out    +415.7, +68.8 / +9.7   +364.6, +70.5 / +9.4   +424.2, +69.3 / +7.6   +424.2, +70.3 / +8.0
+framer to pipes          +377.4, +24.6 / +6.5   +376.9, +24.8 / +6.8   +332.2, +12.9 / +6.1   +332.4, +13.9 / +6.4
+pixel outputs            +585.2, +94.2 / +44.0  +579.9, +94.3 / +44.0  +547.0, +88.8 / +38.9  +546.2, +90.3 / +39.9
+configuration fan-out    +415.7, +68.8 / +9.7   +364.6, +70.5 / +9.4   +424.2, +69.3 / +7.6   +274.7, +70.3 / +8.4
 =======================  =====================  =====================  =====================  =====================
 
-Every bus but one keeps its slack within 6 ps. The configuration fan-out of
-``dprx_eco1`` loses 51 ps of setup, to +364.6 ps at the slow corner, on its new path
-from ``u_regs/pipe_width[2]`` through the copied load logic to pipe 0's
-``pix_last_group[10]``. Its bound is one core period, and the registers change only
-while the pipe is disabled, so the margin stays wide. Its routed layers are those of
+Every bus but one keeps its slack within 6 ps. The configuration fan-out loses setup
+on its new paths through the copied load logic of A1: on ``dprx_eco1`` 51 ps, to
++364.6 ps at the slow corner, from ``u_regs/pipe_width[2]`` to pipe 0's
+``pix_last_group[10]``; on ``dprx_p4_eco1`` 149.5 ps, to +274.7 ps, from
+``u_regs/pipe_height[39]`` to pipe 3's ``pix_last_line[11]``. Its bound is one core
+period, and the registers change only while the pipe is disabled, so the margin stays
+wide. Its routed layers are those of
 the base apart from the new nets among its forty worst paths.

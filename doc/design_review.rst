@@ -240,9 +240,9 @@ released design.
        the top modules keep their names.
      - ``make eco-base-check LEVEL=dprx_eco1`` after the whole ECO of run r13: ``dprx``
        up to date, its 36 stage keys, database times and final netlist unchanged and
-       release 1.1's. ``LEVEL=dprx_p4_eco1`` has not been run, since ``dprx_p4_eco1`` is
-       not built with the repaired patch. ``make eco-base-check-bad`` fails on a release
-       list with one key altered
+       release 1.1's; the same with ``LEVEL=dprx_p4_eco1`` after its whole ECO of run
+       r15 for ``dprx_p4``. ``make eco-base-check-bad`` fails on a release list with one
+       key altered
    * - E2
      - The interrupt rises when frame N+1's start is written into the FIFO, with up to
        127 entries of frame N still to be output. A ``PIPE_SIZE`` or bits-per-component
@@ -267,7 +267,7 @@ released design.
        as in the base closure (margins 6 and 5 ps), and each repaired endpoint is listed.
        Untouched nets keep their wiring where the router allows.
      - sign-off hold at FF in both modes on the ECO databases, and the lists of repaired
-       endpoints with slack before and after: 16 shift and 1 functional endpoints repaired on ``dprx_eco1`` with the repaired patch (r13), 30 shift on ``dprx_p4_eco1`` with the frame-start patch (r12); sign-off hold at FF +3.2 ps in both modes on both (``runs/r13_eco1_repairs.rst``, ``runs/r12_eco1.rst``)
+       endpoints with slack before and after: 16 shift and 1 functional endpoints repaired on ``dprx_eco1`` (r13), 41 shift and no functional endpoint on ``dprx_p4_eco1`` (r15); sign-off hold at FF +3.2 ps in both modes on ``dprx_eco1`` and +3.1 ps in both on ``dprx_p4_eco1`` (``runs/r13_eco1_repairs.rst``, ``runs/r15_p4_eco1_layout.rst``)
    * - E4
      - The read-path target watched ``axi_rdata[0]`` and ``[1]``, which gain no term,
        while the patch resynthesises the logic of ``axi_rdata[11:8]`` without
@@ -278,6 +278,5 @@ released design.
        and every new event path, within 10 ps of the base's worst, from sign-off. The new
        cells are sized and repaired with the start cells locked.
      - the per-endpoint tables of ``make eco-slack-table``: +34.4 ps against +38.9 for
-       ``dprx_eco1`` with the repaired patch (``runs/r13_eco1_repairs.rst``), and +29.0
-       against +27.0 for ``dprx_p4_eco1`` with the frame-start patch alone
-       (``runs/r12_eco1.rst``)
+       ``dprx_eco1`` (``runs/r13_eco1_repairs.rst``), and +25.9 against +27.0 for
+       ``dprx_p4_eco1`` (``runs/r15_p4_eco1_layout.rst``), both with the repaired patch

@@ -685,8 +685,8 @@ and 1.1. They replace ``dprx`` and ``dprx_p4`` in the SoC one for one: the modul
 (``dprx``, ``dprx_p4``), ports, pins, pin order, outlines, supplies and clock pins are
 those of the base blocks, and only the register map, a few behaviours and the timing
 views change. The figures of this section are from run r13 for ``dprx_eco1``
-(``runs/r13_eco1_repairs.rst``). ``dprx_p4_eco1`` has not been laid out with the repairs
-yet.
+(``runs/r13_eco1_repairs.rst``) and run r15 for ``dprx_p4_eco1``
+(``runs/r15_p4_eco1_layout.rst``).
 
 What changes for the SoC
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -727,16 +727,24 @@ frame, so the firmware should treat it as a frame arriving at the pipe (frame pa
 frame-rate monitor, the stream's start after an enable or an ACT). A change of
 ``PIPE_SIZE`` or of the bits per component still needs a disable (``interface.rst``).
 
-Timing views of ``dprx_eco1``
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Timing views
+~~~~~~~~~~~~
 
-The LEF and the pin list of ``dprx_eco1`` are equal to those of ``dprx``, so the
-floorplan and the routing over the block do not change. The Liberty views are written
-again from the ECO's final database (run r13). In the slow view the AXI handshake
-outputs (``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_rvalid``,
-``axi_bvalid``) leave up to 15.1 ps later than in ``dprx``'s, ``axi_rdata[8]``,
+The LEF and the pin list of ``dprx_eco1`` are equal to those of ``dprx``, and those of
+``dprx_p4_eco1`` to those of ``dprx_p4``, so the floorplan and the routing over the
+block do not change. The Liberty views are written again from each ECO's final database
+(runs r13 and r15).
+
+For ``dprx_eco1``: in the slow view the AXI handshake outputs (``axi_awready``,
+``axi_wready``, ``axi_arready``, ``axi_rvalid``, ``axi_bvalid``) leave up to 15.1 ps later than in ``dprx``'s, ``axi_rdata[8]``,
 ``axi_rdata[9]`` and ``pix_valid[0]`` up to 5.9 ps later, and every other output at most
 2.2 ps later (largest table value of each output). The block's worst output setup is
 +426 ps at SS (``axi_rvalid``), so a SoC that met timing with ``dprx`` should still
-check those outputs against its own budget. ``dprx_p4_eco1``'s views are still those of run r12, for the
-frame-start patch alone.
+check those outputs against its own budget.
+
+For ``dprx_p4_eco1``: in the slow view ``axi_bvalid`` leaves up to 14.4 ps later than
+in ``dprx_p4``'s, the other AXI handshake outputs up to 10.4 ps later,
+``axi_rdata[4]``, ``axi_rdata[6]``, ``pix_sof[0]`` and ``axi_rdata[16]`` up to 8.5 ps
+later, and every other output at most 4.9 ps later (largest table value of each
+output). The block's worst output setup is +444 ps at SS (``axi_rvalid``), and the same
+advice holds.

@@ -815,7 +815,7 @@ Patch size
 
 The netlist stage gives the patch's planned size. The sign-off's ``frozen`` check gives
 the built size, in the run record. The figures are those of run r13 for ``dprx_eco1``
-and of run r14 for ``dprx_p4_eco1``.
+and of runs r14 and r15 (the same figures) for ``dprx_p4_eco1``.
 
 ======================================  ===============  ==================
 figure                                  ``dprx_eco1``    ``dprx_p4_eco1``

@@ -23,14 +23,14 @@ untouched.
 ``signoff run signoff/dprx_eco1.toml --only lock,design,bench,coverage,mutants`` (316 s,
 ``build/dprx_eco1/signoff/mutants_r14``) passed:
 
-=============================  ==================  ==================
-figure (``dprx_eco1``)         r13                 r14
-=============================  ==================  ==================
-mutants caught, all modules    28 of 30            28 of 30
-mutants caught, control logic  18 of 20            19 of 20
-flush exit (control draw 111)  survived            caught by ``disable``
+=============================  ====================  =====================
+figure (``dprx_eco1``)         r13                   r14
+=============================  ====================  =====================
+mutants caught, all modules    28 of 30              28 of 30
+mutants caught, control logic  18 of 20              19 of 20
+flush exit (control draw 111)  survived              caught by ``disable``
 lines, branches covered        933 / 939, 411 / 416  933 / 939, 411 / 416
-=============================  ==================  ==================
+=============================  ====================  =====================
 
 ``--only gatesim`` with the new case passed too (24 items, 299 s,
 ``build/dprx_eco1/signoff/gatesim_r14``). The other checks of r13's full run do not read
@@ -73,8 +73,8 @@ because CI, DRC draws and a testbench helper's runs shared the machine. It gave 
 1.1's markers after every iteration (31686, 5102, 3901, 129, 0), its first ECO route
 attempt stopped on DRT-1231 at the SE pin of
 ``g_pipe[2].u_pipe/u_unpacker/queue_data[2][72]`` as in the release, and the second ended
-with 97, 91 and then 0 markers. ``make eco-base-check LEVEL=dprx_p4_eco1`` has not been
-run yet.
+with 97, 91 and then 0 markers. ``make eco-base-check LEVEL=dprx_p4_eco1`` was not run
+on this build (run r15 ran it on its own).
 
 Netlist stage
 -------------
@@ -106,14 +106,10 @@ eco-frozen-table LEVEL=dprx_p4_eco1`` wrote the frozen table, and the goals of
 Layout
 ------
 
-Not done. ``eco-place`` and ``eco-repair`` ran (3.3 minutes, 3.5 GB); the two ECO routes (now at 14 threads for
-this level), the hold sessions, the final stage, the views and the sign-off run remain.
-Next, with the build folder kept, ``make eco-route eco-hold finish views handoff
-LEVEL=dprx_p4_eco1`` and ``signoff run signoff/dprx_p4_eco1.toml --record --out
-build/dprx_p4_eco1/signoff/full``, then ``make signoff-own``, ``eco-slack-table``,
-``eco-base-check`` and ``bus-slack`` for that level. Until then the committed
-``dprx_p4_eco1`` views and the figures of the README are run r12's, for the frame-start
-patch alone, while its frozen table and goals are this run's.
+``eco-place`` and ``eco-repair`` ran (3.3 minutes, 3.5 GB). The build folder did not
+survive to the next session, so the layout, sign-off and views of ``dprx_p4_eco1`` were
+made from an empty build folder in run r15 (``r15_p4_eco1_layout.rst``), whose netlist
+stage gave this run's figures and frozen table.
 
 CI
 --

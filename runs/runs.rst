@@ -204,7 +204,7 @@ decided something has a record beside this table.
    * - r14
      - ddc17c8 (RTL 053be6a + ``eco/eco1.patch``)
      - 4
-     - ECO netlist stage of ``dprx_p4_eco1`` (base rebuilt); layout not run
+     - ECO netlist stage of ``dprx_p4_eco1`` (base rebuilt); layout in r15
      - n/a
      - n/a
      - n/a
@@ -213,3 +213,15 @@ decided something has a record beside this table.
      - 1,393 added, 657 removed
      - n/a
      - ``r14_p4_eco1_repairs.rst``
+   * - r15
+     - 0dc2657 (RTL 053be6a + ``eco/eco1.patch``)
+     - 4
+     - functional ECO 1 with the five repairs on release 1.1's ``dprx_p4`` database (rebuilt) to GDS, SIGNOFF PASS (``dprx_p4_eco1``)
+     - +25.9, sign-off, func SS
+     - 0
+     - +3.1 / +3.1, func / shift FF
+     - 0
+     - 0 router markers; sign-off drc passes
+     - 85,780 (1,430 added, 657 removed)
+     - 11,562 cells without macros (sign-off)
+     - ``r15_p4_eco1_layout.rst``

@@ -42,16 +42,16 @@ dprx_p4,synth_cells,85188
 dprx_p4,timed_endpoints,46733
 dprx_p4,wire_length_um,482272
 dprx_p4_eco1,bench_payload_bits_per_cycle,121.91
-dprx_p4_eco1,cell_area_um2,11497.4
+dprx_p4_eco1,cell_area_um2,11561.6
 dprx_p4_eco1,core_area_um2,33756.5
 dprx_p4_eco1,die_area_um2,37102.7
 dprx_p4_eco1,excepted_endpoints,402
 dprx_p4_eco1,exceptions,11
-dprx_p4_eco1,hold_slack_ns,0.00316
+dprx_p4_eco1,hold_slack_ns,0.00313
 dprx_p4_eco1,max_delays_ns,0.8888
 dprx_p4_eco1,period_ns,0.8888
-dprx_p4_eco1,power_mw,175.519
-dprx_p4_eco1,setup_slack_ns,0.029002
-dprx_p4_eco1,synth_cells,85235
-dprx_p4_eco1,timed_endpoints,46781
-dprx_p4_eco1,wire_length_um,484939
+dprx_p4_eco1,power_mw,175.674
+dprx_p4_eco1,setup_slack_ns,0.025863
+dprx_p4_eco1,synth_cells,86293
+dprx_p4_eco1,timed_endpoints,46805
+dprx_p4_eco1,wire_length_um,493966

@@ -86,43 +86,40 @@ a patch no larger than planned, and the read path and new event paths within 10 
 base's worst read path. The patch now holds the frame-start interrupt and the repairs of
 five faults (below). `dprx_eco1` figures are from run r13 (`runs/r13_eco1_repairs.rst`),
 built in this checkout on release 1.1's `dprx` database, which was rebuilt equal to the
-release. `dprx_p4_eco1` is not laid out with the repairs yet: its figures are run r12's,
-for the frame-start patch alone (`eco/r12/eco1.patch`, laid out by the build files of
-commit `3c347eb`), and do not describe the present patch, whose netlist stage, frozen
-table and goals for that level are run r14's (`runs/r14_p4_eco1_repairs.rst`). Release
-1.2 is not cut. Units and corners as above.
+release. `dprx_p4_eco1` figures are from run r15 (`runs/r15_p4_eco1_layout.rst`), built
+on release 1.1's `dprx_p4` database, likewise rebuilt equal to the release. Release 1.2
+is not cut. Units and corners as above.
 
-| target | specification | dprx_eco1 (r13) | dprx_p4_eco1 (r12, frame start only) |
+| target | specification | dprx_eco1 (r13) | dprx_p4_eco1 (r15) |
 |---|---|---|---|
 | sign-off | `signoff run signoff/LEVEL.toml --record` ends SIGNOFF PASS | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks |
 | frozen start | ports, pins, pin order, outline, placement, clock tree kept | `frozen` passes; LEF and pin list equal to `dprx`'s | `frozen` passes; LEF and pin list equal to `dprx_p4`'s |
-| patch size | at most the plan's goals (`doc/plan.rst`) | 791 cells added (goal 1,168), 330 removed (330), 0 moved, 0 resized, 1,822 nets rerouted (2,602) | 298 added, 113 removed, 0 moved, 0 resized, 816 nets rerouted |
-| read and event paths | worst within 10 ps of the base's (+38.9, +27.0) | +34.4 (-4.5), `axi_araddr[3]` to `axi_rdata[0]` | +29.0 (+2.0) |
-| hold | 8 ps, slow and fast corners | `func` +3.2 at FF, `shift` +3.2, removal +2.5 | `func` +3.2 at FF, `shift` +3.2, removal +5.9 |
-| static IR drop, power | 3%, reported | 1.28% *est.*, 139.1 mW *est.* | 1.28% *est.*, 175.5 mW *est.* |
+| patch size | at most the plan's goals (`doc/plan.rst`) | 791 cells added (goal 1,168), 330 removed (330), 0 moved, 0 resized, 1,822 nets rerouted (2,602) | 1,430 cells added (goal 2,089), 657 removed (657), 0 moved, 0 resized, 3,267 nets rerouted (4,508) |
+| read and event paths | worst within 10 ps of the base's (+38.9, +27.0) | +34.4 (-4.5), `axi_araddr[3]` to `axi_rdata[0]` | +25.9 (-1.1), `axi_araddr[2]` to `axi_rdata[10]` |
+| hold | 8 ps, slow and fast corners | `func` +3.2 at FF, `shift` +3.2, removal +2.5 | `func` +3.1 at FF, `shift` +3.1, removal +5.7 |
+| static IR drop, power | 3%, reported | 1.28% *est.*, 139.1 mW *est.* | 1.28% *est.*, 175.7 mW *est.* |
 | latency | at most 56 core cycles | 51 on the final netlist | 51 on the final netlist |
 | own checks | each passes and fails on its bad input | all 8 pairs | all 8 pairs |
 
 ## Status
 
-**Functional ECO 1 with the five repairs is signed off for `dprx_eco1`; `dprx_p4_eco1`
-is not built with them, and release 1.2 is not cut.** Run r13 laid the repaired patch out
-on release 1.1's `dprx` database, rebuilt in a clean build folder (its 36 stage keys and
-final netlist equal release 1.1's, `make eco-base-check`). `signoff run
-signoff/dprx_eco1.toml --record` ended SIGNOFF PASS (30 checks) with the frozen table
-and the patch-size goals from the new netlist stage met and the read path within its
-target (`runs/r13_eco1_repairs.rst`). The netlist stage moves the register unit's loads
-of the core reset to the new synchroniser instead of copying the read-data cones, which
-kept the patch at 779 cells where the plain cone copy needed 1,687. Since r13 the patch's
-`disable` case has five more steps, which catch the flush-exit mutant; on `dprx_eco1`
-the sign-off's `lock`, `design`, `bench`, `coverage`, `mutants` and `gatesim` checks were
-run again with it and passed (run r14). For `dprx_p4_eco1`
-the base level was rebuilt equal to release 1.1 in run r14 (the same router markers at
-every iteration), and the netlist stage ran on the repaired patch: 1,393 cells added, 657
-removed and 2,254 nets touched, with the sign-off's `equiv` passing on its database. The
-frozen table and the goals are set from it. Its ECO routes, hold sessions, sign-off and
-views are still to do, so the committed `dprx_p4_eco1` views are run r12's, of the
-frame-start patch alone.
+**Functional ECO 1 with the five repairs is signed off for both ECO levels,
+`dprx_eco1` (run r13) and `dprx_p4_eco1` (run r15); release 1.2 is not cut.** Each was
+laid out once on release 1.1's final database of its base level, rebuilt in an empty
+build folder with its 36 stage keys and final netlist equal to release 1.1's (`make
+eco-base-check`). `signoff run signoff/LEVEL.toml --record` ended SIGNOFF PASS (30
+checks) at both levels, with the frozen table and the patch-size goals from each level's
+netlist stage met and the read path within its target (`runs/r13_eco1_repairs.rst`,
+`runs/r15_p4_eco1_layout.rst`); every own check passed and failed on its bad input, the
+latency is 51 cycles on the final netlists, and the views of both levels were written
+again from their final databases. The netlist stage moves the register unit's loads of
+the core reset to the new synchroniser instead of copying the read-data cones, which
+kept the two-pipe patch at 779 cells where the plain cone copy needed 1,687. Since r13
+the patch's `disable` case has five more steps, which catch the flush-exit mutant; on
+`dprx_eco1` the sign-off's `lock`, `design`, `bench`, `coverage`, `mutants` and
+`gatesim` checks were run again with it and passed (run r14), and `dprx_p4_eco1`'s full
+sign-off run (r15) ran them with it. The frame-start patch alone, as laid out in run r12,
+is kept as `eco/r12/eco1.patch`; the build files of commit `3c347eb` lay it out.
 
 **Release 1.1 is commit `da1e25c`, signed off for both levels.** Two clean clones of that
 commit with an empty `build/` ran `make signoff SIGNOFF_LEVELS=dprx_p4` (3 h 21 min on 15
@@ -167,8 +164,6 @@ rebuild. The ECO levels repair them in the ECO's patch (`eco/eco1.patch`):
 
 Open, with nothing failing:
 
-- `dprx_p4_eco1` is not laid out with the repaired patch (above). Its CI jobs run the
-  function checks and the early sign-off on the repaired patch.
 - The `disable` case catches the flush-exit mutant (the core side's exit condition with
   `~pix_seen_at_core` stuck at 0) only through a `clk_pix` locked to `clk_axi`, which
   models a synchroniser that resolves late, and only while the flush keeps the timing
@@ -176,9 +171,16 @@ Open, with nothing failing:
 - On `dprx_eco1` eight DRC draws (the sign-off's and seeds 2 to 8, all passed) judge 205
   windows, which hold 785 of the 791 new cells and 1,477 of the 1,491 rerouted nets; the
   rest, in two spots, are not judged (`runs/r14_p4_eco1_repairs.rst`).
-- In `dprx_eco1`'s slow Liberty view the AXI handshake outputs' clock-to-output is up to
-  15.1 ps later than in `dprx`'s (`runs/r13_eco1_repairs.rst`); their output setup
-  keeps +426 ps at SS.
+- On `dprx_p4_eco1` five DRC draws (the sign-off's and seeds 2 to 5, all passed) judge
+  218 windows, which hold 1,386 of the 1,430 new cells and 2,546 of the 2,602 rerouted
+  nets; the rest are not judged (`runs/r15_p4_eco1_layout.rst`).
+- In the slow Liberty views the AXI handshake outputs' clock-to-output is up to 15.1 ps
+  later in `dprx_eco1` than in `dprx` (`runs/r13_eco1_repairs.rst`) and up to 14.4 ps
+  later in `dprx_p4_eco1` than in `dprx_p4` (`runs/r15_p4_eco1_layout.rst`); their
+  output setup keeps +426 and +444 ps at SS. The cause was not traced.
+- The configuration fan-out bus of `dprx_p4_eco1` keeps +274.7 ps of setup, 149.5 ps
+  less than `dprx_p4`'s, on its new path through the copied load logic of A1 to pipe 3
+  (`doc/bus_plan.rst`).
 
 - Hold margins at FF are thin: in `dprx` `shift` hold +1.8 ps and removal +2.5 ps, `func`
   hold +3.2 ps; in `dprx_p4` `shift` hold +1.6 ps and `func` hold +3.1 ps. Both were
