@@ -149,24 +149,28 @@ repair A1.
 DRC windows
 -----------
 
-The sign-off's DRC judged 80 of the die's 400 windows and passed. Four more draws
-(``signoff run signoff/dprx_p4_eco1.toml --only drc --seed N``, N = 2 to 5) and
-``scripts/drc_windows.py --changes`` over the changed boxes of ``scripts/eco_changes.py``
-(1,430 new cells, 657 removed cells' places and the 2,602 rerouted nets that it finds
-with wiring) give:
+The sign-off's DRC judged 80 of the die's 400 windows and passed. Eight more draws
+(``signoff run signoff/dprx_p4_eco1.toml --only drc --seed N``, N = 2 to 9, four at a
+time) and ``scripts/drc_windows.py --changes`` over the changed boxes of
+``scripts/eco_changes.py`` (1,430 new cells, 657 removed cells' places and the 2,602
+rerouted nets that it finds with wiring) give:
 
-===========================  ==============  ==============  ==============
-changed boxes in a window    default draw    with seed 2     with seeds 2-5
-===========================  ==============  ==============  ==============
-distinct windows             80              138             218
-new cells                    565 of 1,430    723 of 1,430    1,386 of 1,430
-removed cells' places        259 of 657      310 of 657      572 of 657
-rerouted nets                1,344 of 2,602  1,614 of 2,602  2,546 of 2,602
-===========================  ==============  ==============  ==============
+===========================  ==============  ==============  ==============  ==============
+changed boxes in a window    default draw    with seed 2     with seeds 2-5  with seeds 2-9
+===========================  ==============  ==============  ==============  ==============
+distinct windows             80              138             218             265
+new cells                    565 of 1,430    723 of 1,430    1,386 of 1,430  1,400 of 1,430
+removed cells' places        259 of 657      310 of 657      572 of 657      615 of 657
+rerouted nets                1,344 of 2,602  1,614 of 2,602  2,546 of 2,602  2,560 of 2,602
+===========================  ==============  ==============  ==============  ==============
 
-Each draw passed, on 80 windows, in 18 minutes (four at once, 2.9 GB each). 44 new
-cells, 85 removed cells' places and 56 rerouted nets are still in no judged window,
-most of them hold buffers (``scripts/drc_windows.py`` lists them).
+Each draw passed, on 80 windows, in 18 to 20 minutes (2.9 GB each, beside other draws
+and CI). 30 new cells, 42 removed cells' places and 42 rerouted nets are still in no
+judged window. Most lie along the north edge west of the register unit, around (58 to
+85, 143 to 148) um, where hold buffers, the register unit's new core reset synchroniser
+and copied gates sit, and a few in pipe 0's and pipe 3's configuration logic and beside
+the deskew unit (``scripts/drc_windows.py`` lists them). The last four draws added 14 new
+cells.
 
 Not done
 --------

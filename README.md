@@ -171,9 +171,10 @@ Open, with nothing failing:
 - On `dprx_eco1` eight DRC draws (the sign-off's and seeds 2 to 8, all passed) judge 205
   windows, which hold 785 of the 791 new cells and 1,477 of the 1,491 rerouted nets; the
   rest, in two spots, are not judged (`runs/r14_p4_eco1_repairs.rst`).
-- On `dprx_p4_eco1` five DRC draws (the sign-off's and seeds 2 to 5, all passed) judge
-  218 windows, which hold 1,386 of the 1,430 new cells and 2,546 of the 2,602 rerouted
-  nets; the rest are not judged (`runs/r15_p4_eco1_layout.rst`).
+- On `dprx_p4_eco1` nine DRC draws (the sign-off's and seeds 2 to 9, all passed) judge
+  265 windows, which hold 1,400 of the 1,430 new cells and 2,560 of the 2,602 rerouted
+  nets; the rest, mostly along the north edge west of the register unit, are not judged
+  (`runs/r15_p4_eco1_layout.rst`).
 - In the slow Liberty views the AXI handshake outputs' clock-to-output is up to 15.1 ps
   later in `dprx_eco1` than in `dprx` (`runs/r13_eco1_repairs.rst`) and up to 14.4 ps
   later in `dprx_p4_eco1` than in `dprx_p4` (`runs/r15_p4_eco1_layout.rst`); their
