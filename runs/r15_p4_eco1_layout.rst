@@ -166,11 +166,11 @@ rerouted nets                1,344 of 2,602  1,614 of 2,602  2,546 of 2,602  2,5
 
 Each draw passed, on 80 windows, in 18 to 20 minutes (2.9 GB each, beside other draws
 and CI). 30 new cells, 42 removed cells' places and 42 rerouted nets are still in no
-judged window. Most lie along the north edge west of the register unit, around (58 to
-85, 143 to 148) um, where hold buffers, the register unit's new core reset synchroniser
-and copied gates sit, and a few in pipe 0's and pipe 3's configuration logic and beside
-the deskew unit (``scripts/drc_windows.py`` lists them). The last four draws added 14 new
-cells.
+judged window. ``scripts/drc_windows.py`` prints the first 20 of them, all new cells:
+11 lie along the north edge west of the register unit, around (58 to 85, 143 to 148) um,
+where hold buffers, the new core reset synchroniser of the register unit and copied
+gates sit, 4 in pipe 0's configuration logic, one in pipe 3's, 2 beside the deskew unit
+and 2 elsewhere. The last four draws added 14 new cells.
 
 Not done
 --------

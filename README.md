@@ -173,8 +173,7 @@ Open, with nothing failing:
   rest, in two spots, are not judged (`runs/r14_p4_eco1_repairs.rst`).
 - On `dprx_p4_eco1` nine DRC draws (the sign-off's and seeds 2 to 9, all passed) judge
   265 windows, which hold 1,400 of the 1,430 new cells and 2,560 of the 2,602 rerouted
-  nets; the rest, mostly along the north edge west of the register unit, are not judged
-  (`runs/r15_p4_eco1_layout.rst`).
+  nets; the rest are not judged (`runs/r15_p4_eco1_layout.rst`).
 - In the slow Liberty views the AXI handshake outputs' clock-to-output is up to 15.1 ps
   later in `dprx_eco1` than in `dprx` (`runs/r13_eco1_repairs.rst`) and up to 14.4 ps
   later in `dprx_p4_eco1` than in `dprx_p4` (`runs/r15_p4_eco1_layout.rst`); their
