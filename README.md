@@ -226,7 +226,7 @@ command could not start one bench run of `dprx_eco1`'s mutants check (`prlimit: 
 execute .../test=lock,cases=cases.sh: Text file busy`). Every other job passed. The
 error comes from the command's own launcher, not from a verdict on the design, and CI
 fails on it as on any check that cannot run. Run again at `d06b42c`, beside an ECO route,
-CI passed in 2,260 s. With these jobs, CI from a clean clone with an
+CI passed in 2,260 s. At `185287b` it passed in 1,523 s beside four DRC runs. With these jobs, CI from a clean clone with an
 empty HOME passed in 2,604 s at commit `6a5c796`, while DRC and own-check runs and, for
 its first 18 minutes, a detailed route shared the machine, and in 2,247 s at `27f8a5c`
 (the early sign-off inside the function jobs) beside an ECO route. It has not been timed
